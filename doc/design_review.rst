@@ -1,0 +1,250 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst  Design review findings of Insolation-AMO
+.. ----------------------------------------------------------------------
+
+============================
+Insolation-AMO Design Review
+============================
+
+-------------
+1  Findings
+-------------
+
+The Insolation-AMO Specification was checked before design work by working
+concrete cases through it and recomputing its budgets. Findings R1 to R13
+and M1 to M6 came from those cases, and C1 to C5 from reading the
+specification against the Insolation-AMO requirements. A finding is serious
+when it gives wrong data, a hang or a missed limit, and minor otherwise.
+Each fix is now part of the Insolation-AMO Specification or the
+Insolation-AMO Interface. No covering test or run has been made yet, and all
+rows are open. A later change to the architecture is checked in the same way
+and adds its rows here.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 20 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Forwarding chosen by the intake's address match. After line A is
+       allocated, an update to A word 5 reads the evicted line's word (900)
+       and writes 901, and 900 reaches the home twice. Probes and reads
+       bypass the match.
+     - serious
+     - The set, way and written-column mask of slot k are compared after
+       the tag lookup of slot k+1. Matching columns take the write
+       register, and an allocated line forwards identity.
+     - ``test=directed`` (allocation then hit, update, probe and update,
+       read then update), ``test=operators`` (low then high half),
+       pipeline model
+     - open
+   * - R2
+     - A read merge in the free cycle reloads the lane result register
+       that the next update forwards from, so A word 0 becomes 505 instead
+       of 12.
+     - serious
+     - Each column forwards from a write register loaded at the write
+       edge. The merge has a result register of its own.
+     - ``test=reads`` (counter stream, home lines in both clock phases)
+     - open
+   * - R3
+     - A home line that waits a cycle for the lanes is overwritten by a
+       second home line in the next cycle. With four lanes any two home
+       lines one cycle apart collide.
+     - serious
+     - One home-line register for each snapshot entry, selected by the
+       home line's snapshot index.
+     - ``test=reads`` (consecutive home lines, with and without updates,
+       eight and four lanes)
+     - open
+   * - R4
+     - With credits withheld, a read of A (partial 5) and then a probe of
+       A send PROBE_ACK first. The home answers 105 and the block returns
+       110.
+     - serious
+     - One outbound FIFO for all message types, in slot order.
+     - ``test=probes`` (both orders, credits withheld), message model
+     - open
+   * - R5
+     - A core reset with a READ_HOME, a probe and all credits outstanding
+       loses the PROBE_ACK, takes credits during initialisation and
+       answers a new read with the old home line.
+     - serious
+     - ``north_link_up``, low until the initialisation ends. The agent
+       drops owed home lines, takes outstanding probes as answered and
+       grants credits to a counter starting at zero.
+     - ``test=core_reset`` (read on the first ready cycle)
+     - open
+   * - R6
+     - A registered ready that is high when ``core_rst_n`` falls completes
+       a handshake that the reset then clears, and the slice or agent is
+       not told.
+     - serious
+     - The timed reset forces the ready outputs low (C4). A transfer at
+       the edge at which reset is captured is discarded with the core
+       state, and the falling link outputs report it.
+     - ``test=core_reset`` (reset asserted between edges with valid and
+       ready high)
+     - open
+   * - R7
+     - A short core reset during a pending APB write gives
+       ``apb_pslverr`` while the core still makes the write. A late
+       acknowledge can end the next access.
+     - serious
+     - Core-active flag synchronised to the APB side. Requests rise only
+       while it is set and the acknowledge is low, and the core ignores a
+       request until it has seen it low after reset.
+     - ``test=core_reset`` (pulses of one to eight cycles at each phase of
+       a read and a write), ``test=apb_reset``
+     - open
+   * - R8
+     - A snapshot word with a double error merges when the column's flag
+       belongs to another slot, and an update gives a bad word fresh check
+       bits. The late change has no flag to use.
+     - serious
+     - An update that meets a double error leaves word and check bits
+       unchanged. The late change adds a poison bit for each word to the
+       snapshot and eviction entries and the outbound and response
+       registers.
+     - ``test=ecc``, then the late change's poisoned-word test (delayed
+       home line, update then eviction, probe)
+     - open
+   * - R9
+     - Utilisation counted over the core less the macros gives a core of
+       208 x 130 um, with the bands at 73% and near 90% after layout.
+     - serious
+     - Utilisation counted as sign-off counts it. Core of about
+       250 x 156 um, bands at 13% to 34%, 14 um channels.
+     - first floorplan and global placement (band density, overflow,
+       sign-off's utilisation)
+     - open
+   * - R10
+     - With 150 leaf gates on the idle trunk and the intake and tag flops
+       ungated, idle power is about 33% of the workload's (estimate).
+     - serious
+     - Branch gates above the leaf gates, all groups gated, a few tens of
+       flops ungated, no SLVT flops.
+     - ``test=idle`` and ``test=workload`` power after the first clock
+       tree
+     - open
+   * - R11
+     - Macro-pair gates drive their pins directly while large flop groups
+       need three buffer levels, so flops are clocked 130 to 170 ps after
+       the macros.
+     - serious
+     - No useful skew for the macros, equal depth below every gate, line
+       groups gated by column.
+     - first clock tree (skew over all sinks at SS and FF)
+     - open
+   * - R12
+     - The macro clock pin draws 1.3 pJ an edge even when disabled. With
+       1.2 mW added, the check and tag pairs reach about 3 mW each and the
+       drop about 3.8% (estimate).
+     - serious
+     - Macro clocks gated while not accessed, M7 straps, M8 and M9 widened
+       over the rows, a source point under each 16 um pad.
+     - first routed layout (drop with bump sources and workload activity)
+     - open
+   * - R13
+     - A 40 ps useful-skew offset at SS is 22 ps at FF. Register-driven
+       macro inputs miss the 50 ps hold, and layout adds 5,800 to 7,300
+       cells.
+     - serious
+     - No offset, one or two delay cells on each register-driven macro
+       input in the channels, 10,000 cells reserved for layout.
+     - first clock tree (FF hold at the macros before repair), first
+       routed layout (cell count)
+     - open
+   * - M1
+     - ``test_mode`` drives nothing.
+     - minor
+     - ``test_mode`` bypasses the reset synchronisers, with a crossing
+       entry of its own in shift mode.
+     - first routed layout (scan shift simulation, crossing check)
+     - open
+   * - M2
+     - Gates enabled by write alone give no clock edge to a reset or a
+       macro read.
+     - minor
+     - Gates open on any read, write or reset of their group.
+     - ``test=core_reset``, ``test=reads``
+     - open
+   * - M3
+     - Error flags of forwarded columns are counted.
+     - minor
+     - Flags of forwarded columns are masked.
+     - ``test=ecc`` (injected error, then a forwarded update)
+     - open
+   * - M4
+     - The 4-bit operator leaves no code for a read.
+     - minor
+     - A separate read flag, ``south_req_read``.
+     - ``test=reads``
+     - open
+   * - M5
+     - The north band holds the home-line registers as well as the
+       eviction buffer, about 2,700 flops rather than 1,700.
+     - minor
+     - Band heights derived from all units placed in each band.
+     - first floorplan and global placement (north band density)
+     - open
+   * - M6
+     - The home merge path leaves out the snapshot-index fan-out and a
+       compare-then-select min and max.
+     - minor
+     - Snapshot word preselected one cycle ahead, path budgeted at
+       750 ps.
+     - first clock tree (setup at SS)
+     - open
+   * - C1
+     - Two blocks read one line. Each READ_HOME waits at the home for the
+       other block's partial line, or the home takes a PROBE_ACK from a
+       block whose READ_HOME waits and the block then adds its partial a
+       second time.
+     - serious
+     - The home may take a PROBE_ACK or EVICT while that block's READ_HOME
+       waits, and answers with ``north_home_included``. The block then
+       returns the home line unmerged.
+     - message model, ``test=probes``
+     - open
+   * - C2
+     - An update meets a double error and writes nothing, but its column
+       stays in the written mask. The next slot forwards the write
+       register with masked flags, and a corrupt word becomes valid.
+     - serious
+     - The column with the double error is removed from the written mask.
+     - ``test=ecc`` (double error, then an update to the same word),
+       pipeline model
+     - open
+   * - C3
+     - A tag parity error has no defined outcome. A corrupt tag can hit
+       for another line or send a wrong address home.
+     - serious
+     - A way with bad parity never hits and is not sent home. It is written
+       invalid, counted and reported by a sticky bit.
+     - ``test=ecc`` (tag injection)
+     - open
+   * - C4
+     - The asynchronous reset assertion reaches the ready outputs and the
+       synchronous resets untimed, so flops may disagree on the cycle in
+       which reset acts.
+     - serious
+     - One more register after each reset synchroniser. It resets the
+       domain and forces the domain's ready outputs low.
+     - ``test=core_reset``, ``test=apb_reset``
+     - open
+   * - C5
+     - After a core reset alone the slice waits forever for responses to
+       reads whose snapshots were discarded.
+     - serious
+     - ``south_link_up`` output. The slice cancels its outstanding reads
+       while it is low.
+     - ``test=core_reset``
+     - open
