@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------
+# picture.tcl  Picture of the placed amo block
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $macro_lef
+read_def build/place/$design.def
+
+# The supply mesh would cover the cells, so it is left out.
+save_image -width 1600 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    build/place/$design.png
