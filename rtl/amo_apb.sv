@@ -142,7 +142,9 @@ module amo_apb (
   logic address_status;
   logic address_core;
 
-  assign setup = (state == STATE_IDLE) & apb_psel & ~apb_penable & ~apb_timed_reset;
+  // An access may begin while this side is still in reset and then wait in
+  // its access phase, so the idle state starts on psel whatever penable is.
+  assign setup = (state == STATE_IDLE) & apb_psel & ~apb_timed_reset;
   assign address_id = apb_paddr == ADDR_ID;
   assign address_status = apb_paddr == ADDR_STATUS;
   assign address_core = (apb_paddr == ADDR_ECC_CORR)
