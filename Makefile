@@ -16,8 +16,8 @@ NETLIST := build/synth/amo.v
 STAMPS  := build/stamps
 FLOW    := flow/settings.tcl flow/common.tcl tools/tools.mk
 
-.PHONY: synth outline floorplan pdn scan gplace stitch place picture \
-        check-floorplan check-floorplan-bad
+.PHONY: synth outline floorplan pdn scan gplace stitch place cts route final gds views picture \
+        check-floorplan check-floorplan-bad check-skew check-skew-bad
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -33,6 +33,11 @@ scan_inputs      = $(FLOW) flow/scan_swap.tcl
 gplace_inputs    = $(FLOW) flow/global_place.tcl $(FUNC_SDC)
 stitch_inputs    = $(FLOW) flow/scan_stitch.tcl $(FUNC_SDC)
 place_inputs     = $(FLOW) flow/detail_place.tcl $(FUNC_SDC)
+cts_inputs       = $(FLOW) flow/clock_tree.tcl tools/clock_tree.tcl $(FUNC_SDC)
+route_inputs     = $(FLOW) flow/route.tcl $(FUNC_SDC)
+final_inputs     = $(FLOW) flow/final.tcl
+gds_inputs       = flow/gds.py
+views_inputs     = $(FLOW) flow/views.tcl $(FUNC_SDC)
 picture_inputs   = flow/settings.tcl flow/picture.tcl
 
 $(STAMPS)/%.stamp: FORCE
@@ -76,19 +81,71 @@ $(eval $(call stage,scan,scan_swap,build/pdn/amo.odb))
 $(eval $(call stage,gplace,global_place,build/scan/amo.odb))
 $(eval $(call stage,stitch,scan_stitch,build/gplace/amo.odb))
 $(eval $(call stage,place,detail_place,build/stitch/amo.odb))
-
-picture: build/place/amo.png
-
-build/place/amo.png: $(STAMPS)/picture.stamp build/place/amo.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 \
-	    | tee build/place/picture.log
+$(eval $(call stage,cts,clock_tree,build/place/amo.odb))
+$(eval $(call stage,route,route,build/cts/amo.odb))
+$(eval $(call stage,final,final,build/route/amo.odb))
 
 # ----------------------------------------------------------------------
-# Floorplan and scan checks
+# GDS, pictures and hand-off views
+# ----------------------------------------------------------------------
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM)/lef/fakeram_256x64.lef
+KIT_GDS  := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+final: build/final/amo.odb build/final/amo.gds build/final/amo.png
+
+gds: build/final/amo.gds
+
+build/final/amo.gds: $(STAMPS)/gds.stamp build/final/amo.odb
+	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=build/final/amo.def \
+	    -rd lefs="$(KIT_LEFS)" -rd layouts="$(KIT_GDS)" -rd empty=fakeram_256x64 -rd gds=$@ \
+	    2>&1 | tee build/final/gds.log
+
+picture: build/place/amo.png build/final/amo.png
+
+build/%/amo.png: $(STAMPS)/picture.stamp build/%/amo.odb
+	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 \
+	    | tee build/$*/picture.log
+
+# Each corner's view comes from a session of its own.
+VIEW_CORNERS := slow typical fast
+HANDOFF      := amo.gds amo.lef amo.v amo.spef
+
+views: $(foreach corner,$(VIEW_CORNERS),build/views/amo_$(corner).lib) $(addprefix build/views/,$(HANDOFF))
+
+build/views/amo_views.sdc: $(FUNC_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+build/views/amo_%.lib: $(STAMPS)/views.stamp build/final/amo.odb build/views/amo_views.sdc
+	VIEW_CORNER=$* FUNC_SDC=build/views/amo_views.sdc $(PNR_SCRIPT) flow/views.tcl 2>&1 | tee build/views/$*.log
+
+build/views/%: build/final/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------
+# Floorplan, scan and clock checks
 # ----------------------------------------------------------------------
 
 check-floorplan: build/place/amo.odb
 	scripts/check_floorplan build/floorplan/amo.def build/place/amo.def
+
+check-skew: build/cts/amo.odb build/route/amo.odb
+	for stage in cts route; do \
+	    SKEW_STAGE=$$stage $(PNR_SCRIPT) scripts/clock_skew.tcl 2>&1 | tee build/$$stage/clock_skew.log || exit 1; \
+	done
+
+# A limit of 1 ps must be refused, so this target fails if the check passes it.
+check-skew-bad: build/cts/amo.odb
+	if SKEW_STAGE=cts SKEW_LIMIT=1 $(PNR_SCRIPT) scripts/clock_skew.tcl > build/cts/clock_skew_bad.log 2>&1; then \
+	    echo "clock_skew passed a limit of 1 ps"; exit 1; \
+	else \
+	    grep "skew over" build/cts/clock_skew_bad.log; \
+	fi
 
 # The bad case must be refused, so this target fails if the check passes it.
 check-floorplan-bad: export OUTLINE := tests/cases/bad_floorplan_outline.tcl
@@ -102,3 +159,22 @@ check-floorplan-bad:
 # ----------------------------------------------------------------------
 # Models, tests and sign-off
 # ----------------------------------------------------------------------
+
+# Equivalence of the placed, scan-stitched netlist with the RTL
+equivalence: build/place/amo.odb
+	$(EQUIVALENCE) build/place/amo.v build/equivalence_place
+
+# Constraints and taps of the placed design, before routing
+early: build/place/amo.odb
+	signoff run signoff/amo.toml -j $(THREADS) --early build/place/amo.def --out build/signoff/early
+
+# RTL checks of sign-off: lock, design, testbench, coverage and mutants
+function-checks:
+	signoff run signoff/amo.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/function
+
+# Continuous integration: every step runs, and the summary line counts them
+ci:
+	scripts/ci function-checks place equivalence early check-floorplan check-floorplan-bad
+
+.PHONY: equivalence early function-checks ci
