@@ -16,6 +16,9 @@ NETLIST := build/synth/amo.v
 STAMPS  := build/stamps
 FLOW    := flow/settings.tcl flow/common.tcl tools/tools.mk
 
+# Router hooks that the layout stages source; synthesis does not read them
+LAYOUT_HOOKS := tools/clock_tree.tcl
+
 .PHONY: synth outline floorplan pdn scan gplace stitch place cts route final gds views picture \
         check-floorplan check-floorplan-bad check-skew check-skew-bad
 
@@ -25,7 +28,7 @@ FLOW    := flow/settings.tcl flow/common.tcl tools/tools.mk
 
 # A stamp is rewritten only when the content of its inputs changes, so a fresh
 # checkout, whose files all look new, redoes nothing.
-synth_inputs     = $(sort $(wildcard design.json rtl/*.sv rtl/*.svh constraints/*.sdc tools/*.tcl)) tools/tools.mk
+synth_inputs     = $(sort $(filter-out $(LAYOUT_HOOKS),$(wildcard design.json rtl/*.sv rtl/*.svh constraints/*.sdc tools/*.tcl))) tools/tools.mk
 outline_inputs   = scripts/outline flow/settings.tcl
 floorplan_inputs = $(FLOW) flow/floorplan.tcl $(OUTLINE)
 pdn_inputs       = $(FLOW) flow/pdn.tcl
@@ -178,3 +181,9 @@ ci:
 	scripts/ci function-checks place equivalence early check-floorplan check-floorplan-bad
 
 .PHONY: equivalence early function-checks ci
+
+# Small picture of the placed layout for the README, generated from the flow's picture
+readme-picture: build/place/amo.png
+	convert build/place/amo.png -resize 640x -colors 64 doc/images/amo_placed.png
+
+.PHONY: readme-picture

@@ -1,0 +1,49 @@
+.. ----------------------------------------------------------------------
+.. index.rst  Table of implementation runs of the amo block
+.. ----------------------------------------------------------------------
+
+===================
+Implementation runs
+===================
+
+1  Runs
+=======
+
+Every run that decided something is listed below, in order. Slack is at the
+slow corner (SS, 0.63 V, 100 C) in the functional mode, with 5% OCV and the
+setup uncertainty of 35 ps. Before the clock tree the clocks are ideal, so
+hold figures before that stage are for information only. Area is standard
+cells plus macros as the placer reports it. Each run has a short record,
+named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 10 10 10 10 12 14
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - synthesis
+     - 0 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 18,823
+     - First synthesis
+   * - P1
+     - detailed placement
+     - +31.7
+     - 0
+     - -7.2 (ideal)
+     - not run
+     - not run
+     - 19,799
+     - First placement
