@@ -30,7 +30,7 @@
   ],
   "bench": {
     "top": "amo_tb",
-    "files": ["tb/amo_ref_pkg.sv", "tb/amo_tb_pkg.sv", "tb/amo_tb.sv"],
+    "files": ["tb/amo_fault_pkg.sv", "tb/amo_ref_pkg.sv", "tb/amo_tb_pkg.sv", "tb/amo_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -44,7 +44,8 @@
       "+test=ecc +seed=6",
       "+test=core_reset +seed=7",
       "+test=apb_reset +seed=8",
-      "+test=directed +seed=9"
+      "+test=directed +seed=9",
+      "+test=upsets +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -226,7 +226,8 @@ package amo_ref_pkg;
     bit [3:0]      op         [SETS][WAYS];
     bit            parity_bad [SETS][WAYS];
     word_t         data       [SETS][WAYS][WORDS];
-    bit [2:0]      fault      [SETS][WAYS][WORDS];
+    word_t         data_error [SETS][WAYS][WORDS];
+    bit [7:0]      check_error[SETS][WAYS][WORDS];
     bit            nru        [SETS];
 
     // Registers
@@ -262,8 +263,9 @@ package amo_ref_pkg;
           op[s][v]         = 4'd0;
           parity_bad[s][v] = 1'b0;
           for (int w = 0; w < WORDS; w++) begin
-            data[s][v][w]  = 64'd0;
-            fault[s][v][w] = FAULT_CLEAN;
+            data[s][v][w]        = 64'd0;
+            data_error[s][v][w]  = 64'd0;
+            check_error[s][v][w] = 8'd0;
           end
         end
       end
@@ -338,12 +340,16 @@ package amo_ref_pkg;
     endfunction
 
     function bit holds(line_address_t line);
+      return way_of(line) >= 0;
+    endfunction
+
+    function int way_of(line_address_t line);
       int set;
       set = int'(line[7:0]);
       for (int v = 0; v < WAYS; v++)
         if (valid[set][v] && !parity_bad[set][v] && tag[set][v] == line[41:8])
-          return 1'b1;
-      return 1'b0;
+          return v;
+      return -1;
     endfunction
 
     // Tag lookup, which counts and drops a way with bad parity
@@ -366,18 +372,36 @@ package amo_ref_pkg;
       return hit;
     endfunction
 
+    // Bits flipped in the array since the word was written: one is corrected,
+    // two are detected. The bench never leaves more than two in a word.
+    function bit [2:0] fault(int set, int way, int w);
+      case ($countones(data_error[set][way][w]) + $countones(check_error[set][way][w]))
+        0:       return FAULT_CLEAN;
+        1:       return FAULT_SINGLE;
+        default: return FAULT_DOUBLE;
+      endcase
+    endfunction
+
+    // Upset of a stored word, in its data macro or its field of the check macro
+    function void upset(int set, int way, int w, word_t data_flips, bit [7:0] check_flips);
+      data_error[set][way][w]  ^= data_flips;
+      check_error[set][way][w] ^= check_flips;
+      if (fault(set, way, w) == FAULT_DOUBLE && valid[set][way])
+        mark_lost({tag[set][way], 8'(set)});
+    endfunction
+
     // Whole-line read through the decoders
     function line_t read_line(int set, int way);
       line_t result;
       for (int w = 0; w < WORDS; w++) begin
-        case (fault[set][way][w])
+        case (fault(set, way, w))
           FAULT_SINGLE: begin
             count_corrected();
             result[64*w +: 64] = data[set][way][w];
           end
           FAULT_DOUBLE: begin
             count_uncorrected();
-            result[64*w +: 64] = data[set][way][w] ^ 64'h3;
+            result[64*w +: 64] = data[set][way][w] ^ data_error[set][way][w];
           end
           default: result[64*w +: 64] = data[set][way][w];
         endcase
@@ -386,10 +410,11 @@ package amo_ref_pkg;
     endfunction
 
     function void write_word(int set, int way, int w, word_t value);
-      data[set][way][w]  = value;
-      fault[set][way][w] = FAULT_CLEAN;
+      data[set][way][w]        = value;
+      data_error[set][way][w]  = 64'd0;
+      check_error[set][way][w] = 8'd0;
       if (inject_data && inject_column == 3'(w)) begin
-        fault[set][way][w] = inject_double ? FAULT_DOUBLE : FAULT_SINGLE;
+        data_error[set][way][w] = inject_double ? 64'h3 : 64'h1;
         inject_data = 1'b0;
         if (inject_double)
           mark_lost({tag[set][way], 8'(set)});
@@ -453,7 +478,7 @@ package amo_ref_pkg;
 
       hit = lookup(set, line_tag);
       if (hit >= 0 && op[set][hit] == update_op) begin
-        case (fault[set][hit][w])
+        case (fault(set, hit, w))
           FAULT_DOUBLE: count_uncorrected();
           FAULT_SINGLE: begin
             count_corrected();

@@ -166,6 +166,7 @@ module amo_tb;
     case (test_name)
       "idle":       watchdog_cycles = 5000;
       "core_reset": watchdog_cycles = 14000;
+      "upsets":     watchdog_cycles = 20000;
       default:      watchdog_cycles = 9000;
     endcase
     env = new(seed);
@@ -612,6 +613,7 @@ module amo_tb;
       "core_reset": test_core_reset();
       "apb_reset":  test_apb_reset();
       "directed":   sequencer.test_directed();
+      "upsets":     sequencer.test_upsets();
       default:      env.fail($sformatf("unknown test %s", test_name));
     endcase
     sequencer.finish_run();

@@ -912,12 +912,15 @@ package amo_tb_pkg;
     int             seed;
     event           core_sampled;
     event           apb_sampled;
+    int             upsets_posted;
 
     function new(amo_environment env_in, apb_master apb_in, string test_name_in, int seed_in);
-      env       = env_in;
-      apb       = apb_in;
-      test_name = test_name_in;
-      seed      = seed_in;
+      env           = env_in;
+      apb           = apb_in;
+      test_name     = test_name_in;
+      seed          = seed_in;
+      upsets_posted = 0;
+      amo_fault_pkg::clear();
     endfunction
 
     function line_address_t line_of(int set, int tag_number);
@@ -1051,6 +1054,33 @@ package amo_tb_pkg;
       apb_write(REG_INJECT, value);
       env.model.write_inject(value);
     endtask
+
+    // ----------------------------------------------------------------------
+    // Upsets in the SRAM arrays
+    // ----------------------------------------------------------------------
+
+    function void post_upset(string macro, int set, word_t flips);
+      if (!amo_fault_pkg::post(macro, 8'(set), flips))
+        env.fail($sformatf("no free upset slot for %s, set %0d", macro, set));
+      upsets_posted++;
+    endfunction
+
+    function void upset_data(int set, int way, int w, word_t flips);
+      post_upset($sformatf("*g_word[%0d].u_data_way%0d.u_ram", w, way), set, flips);
+      env.model.upset(set, way, w, flips, 8'd0);
+    endfunction
+
+    // Field w of the check word belongs to column w
+    function void upset_check(int set, int way, word_t flips);
+      post_upset($sformatf("*u_check_way%0d.u_ram", way), set, flips);
+      for (int w = 0; w < WORDS; w++)
+        env.model.upset(set, way, w, 64'd0, flips[8*w +: 8]);
+    endfunction
+
+    function void expect_landed(string where);
+      if (amo_fault_pkg::waiting != 0 || amo_fault_pkg::landed != upsets_posted)
+        env.fail($sformatf("%s: %0d of %0d upsets reached their macro", where, amo_fault_pkg::landed, upsets_posted));
+    endfunction
 
     task wait_status(bit active, string where);
       bit [31:0] value;
@@ -1571,6 +1601,125 @@ package amo_tb_pkg;
 
       conserve("ecc");
       check_registers("ecc, end");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Run upsets: stored-word errors at every bit of every column
+    // ----------------------------------------------------------------------
+
+    function void fill_line(line_address_t line, int delay = 0);
+      for (int w = 0; w < WORDS; w++)
+        issue_update(line, w, 1'b0, 4'd3, env.slice.random.next(), (w == 0) ? delay : 0);
+    endfunction
+
+    // Column w takes bit (position + 9w) mod 72 of its word, bits 64 to 71
+    // being its check field, so one read meets data and check bits together.
+    task single_upsets(line_address_t line, int way);
+      int    set;
+      int    index;
+      word_t check_flips;
+      string where;
+
+      set = int'(line[7:0]);
+      for (int position = 0; position < 72; position++) begin
+        where = $sformatf("upsets, way %0d, position %0d", way, position);
+        check_flips = 64'd0;
+        for (int w = 0; w < WORDS; w++) begin
+          index = (position + 9 * w) % 72;
+          if (index < 64)
+            upset_data(set, way, w, 64'd1 << index);
+          else
+            check_flips[8 * w + index - 64] = 1'b1;
+        end
+        if (check_flips != 64'd0)
+          upset_check(set, way, check_flips);
+
+        // Read or probe, then rewrite
+        if (position % 4 == 3) begin
+          issue_probe(line);
+          fill_line(line, 4);
+        end else begin
+          issue_read(line);
+          for (int w = 0; w < WORDS; w++)
+            issue_update(line, w, 1'b0, 4'd3, env.slice.random.next());
+        end
+        wait_quiet(where);
+
+        expect_landed(where);
+        if (env.model.way_of(line) != way)
+          env.fail($sformatf("%s: line %h is held in way %0d", where, line, env.model.way_of(line)));
+        apb_expect(REG_ECC_CORR, 32'(env.model.corrected), 32'h0000_FFFF, {where, ": ECC_CORR"});
+        if (position % 9 == 8) begin
+          check_registers(where);
+          apb_write(REG_STICKY, 32'h0000_0001);
+          env.model.clear_sticky(32'h1);
+        end
+      end
+    endtask
+
+    task test_upsets();
+      line_address_t lines[3];
+      int            set;
+      int            victim;
+      word_t         flips;
+
+      env.agent.home_delay_min = 2;
+      env.agent.home_delay_max = 6;
+      set = 120;
+      for (int i = 0; i < 3; i++)
+        lines[i] = line_of(set, 1 + i);
+
+      // Way 0, then way 1
+      fill_line(lines[0]);
+      fill_line(lines[1]);
+      wait_quiet("upsets, lines filled");
+      for (int way = 0; way < WAYS; way++)
+        if (env.model.way_of(lines[way]) != way)
+          env.fail($sformatf("upsets: line %h allocated in way %0d, expected %0d", lines[way], env.model.way_of(lines[way]), way));
+
+      // Every bit of every column
+      for (int way = 0; way < WAYS; way++)
+        single_upsets(lines[way], way);
+      check_registers("upsets, single errors");
+
+      // Two data bits, flipped back
+      flips = (64'd1 << 7) | (64'd1 << 51);
+      upset_data(set, 0, 2, flips);
+      upset_data(set, 0, 5, 64'd1 << 33);
+      issue_update(lines[0], 2, 1'b0, 4'd3, 64'h0123_4567_89AB_CDEF);
+      issue_update(lines[0], 2, 1'b0, 4'd3, 64'hFEDC_BA98_7654_3210);
+      issue_read(lines[0]);
+      wait_quiet("upsets, two data bits");
+      expect_landed("upsets, two data bits");
+      check_registers("upsets, two data bits");
+      upset_data(set, 0, 2, flips);
+      issue_read(lines[0]);
+      issue_update(lines[0], 5, 1'b0, 4'd3, 64'h5555_AAAA_5555_AAAA);
+      wait_quiet("upsets, two data bits flipped back");
+      expect_landed("upsets, two data bits flipped back");
+      check_registers("upsets, two data bits flipped back");
+
+      // Data and check bit, probe
+      upset_data(set, 1, 6, 64'd1 << 13);
+      upset_check(set, 1, 64'd1 << (8 * 6 + 4));
+      issue_update(lines[1], 6, 1'b0, 4'd3, 64'h0F0F_0F0F_0F0F_0F0F);
+      issue_probe(lines[1], 2);
+      fill_line(lines[1], 8);
+      wait_quiet("upsets, data and check bit");
+      expect_landed("upsets, data and check bit");
+      check_registers("upsets, data and check bit");
+
+      // Double errors in an eviction
+      victim = int'(env.model.nru[set]);
+      upset_check(set, victim, (64'd1 << 0) | (64'd1 << 7));
+      upset_data(set, victim, 7, 64'h3 << 62);
+      issue_update(lines[2], 4, 1'b0, 4'd3, 64'h1357_9BDF_0246_8ACE);
+      wait_quiet("upsets, eviction");
+      expect_landed("upsets, eviction");
+      check_registers("upsets, eviction");
+
+      conserve("upsets");
+      check_registers("upsets, end");
     endtask
 
     // ----------------------------------------------------------------------
