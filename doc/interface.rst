@@ -561,8 +561,10 @@ core is not active. An access in progress when the core resets ends with
 ~~~~~~~~~~~~~~~~~~~~
 
 An APB reset clears the APB side and abandons an access in progress.
-``apb_pready`` is low while the APB domain is in reset. Whether an abandoned
-write to a core register took effect is free. The core side is not
+``apb_pready`` is low while the APB domain is in reset, and the bus inputs
+are ignored then, whatever the master drives. Whether an abandoned write to
+a core register took effect is free, but it takes effect whole, on the
+register that it addressed, or not at all. The core side is not
 disturbed, its registers keep their values and the south and north
 interfaces carry on. After the reset the APB side raises a new request to
 the core only once the acknowledge of the abandoned one is low, so a stale

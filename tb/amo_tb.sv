@@ -166,6 +166,7 @@ module amo_tb;
     case (test_name)
       "idle":       watchdog_cycles = 5000;
       "core_reset": watchdog_cycles = 14000;
+      "apb_reset":  watchdog_cycles = 14000;
       "upsets":     watchdog_cycles = 20000;
       default:      watchdog_cycles = 9000;
     endcase
@@ -505,12 +506,79 @@ module amo_tb;
     end
   endtask
 
+  // Bus of a master that is itself in reset
+  // Select and enable stay low. Bit 8 of the write data is always high, so a
+  // command field taken from this bus instead of the abandoned write would
+  // arm the tag injection.
+  function automatic void scramble_apb_bus(random_source garbage);
+    apb.abort();
+    apb.pwrite  = 1'(garbage.below(2));
+    apb.paddr   = 12'(garbage.next());
+    apb.pwdata  = 32'(garbage.next()) | 32'h0000_0100;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = apb.pwrite;
+    apb_paddr   = apb.paddr;
+    apb_pwdata  = apb.pwdata;
+  endfunction
+
+  // Write of INJECT abandoned by an APB reset a given time after its setup edge
+  task automatic apb_reset_against_inject_write(random_source garbage, realtime delay, int length, ref int taken, ref int dropped);
+    bit [31:0] previous;
+    bit [31:0] written;
+    bit [31:0] after;
+
+    previous = env.model.inject_value();
+    written  = {25'd0, 3'(garbage.below(8)), 4'b0001};
+    if (written == previous)
+      written = written ^ 32'h0000_0010;
+
+    fork
+      sequencer.apb_write(REG_INJECT, written);
+      begin
+        @(sequencer.apb_sampled);
+        while (apb.phase != 2)
+          @(sequencer.apb_sampled);
+        #(apb.setup_edge - $realtime + delay);
+        apb_presetn = 1'b0;
+        scramble_apb_bus(garbage);
+      end
+    join
+    if (!apb.aborted)
+      env.fail($sformatf("APB write of %h to INJECT ended before the APB reset %.1f ns after its setup edge", written, delay));
+
+    repeat (length) begin
+      @(sequencer.apb_sampled);
+      scramble_apb_bus(garbage);
+    end
+    #(APB_PERIOD / 2.0);
+    apb_presetn = 1'b1;
+    repeat (6) @(sequencer.apb_sampled);
+
+    // Either value, never a mix
+    sequencer.apb_read(REG_INJECT, after);
+    after = after & INJECT_MASK;
+    if (after == written) begin
+      env.model.write_inject(written);
+      taken++;
+    end else if (after == previous) begin
+      dropped++;
+    end else begin
+      env.fail($sformatf("INJECT reads %h after an APB reset %.1f ns from the setup edge of a write of %h over %h: neither value%s",
+                         after, delay, written, previous, (after[8] && !written[8] && !previous[8]) ? ", with a tag arm that neither had" : ""));
+    end
+  endtask
+
   task automatic test_apb_reset();
     line_address_t line;
     bit [31:0]     rdata;
     bit            slverr;
     bit            answered;
     int            rises;
+    random_source  garbage;
+    realtime       delay;
+    int            taken;
+    int            dropped;
 
     // A counted single error, to see that the core keeps its registers
     sequencer.write_inject(32'h0000_0041);
@@ -594,6 +662,34 @@ module amo_tb;
       env.fail("north_link_up fell during an APB reset");
     sequencer.conserve("apb reset");
     sequencer.check_registers("apb reset, end");
+
+    // Writes of INJECT abandoned with garbage on the bus
+    garbage = new(seed * 11 + 5);
+    taken   = 0;
+    dropped = 0;
+    // Every ninth reset falls in the setup phase, before the setup edge
+    for (int i = 0; i < 72; i++) begin
+      delay = (i % 9 == 8) ? -0.6 : 0.1 * real'(garbage.between(1, 48));
+      apb_reset_against_inject_write(garbage, delay, garbage.between(1, 4), taken, dropped);
+    end
+    $display("writes of INJECT abandoned by an APB reset: %0d took effect, %0d did not", taken, dropped);
+
+    // No tag arm surfaces in later allocations
+    sequencer.clear_traffic();
+    sequencer.add_lines(env.slice.hot, 200, 16, 4, 2);
+    sequencer.add_lines(env.slice.cold, 216, 32, 4, 2);
+    env.slice.request_percent = 70;
+    env.slice.read_percent    = 20;
+    env.slice.traffic         = 1'b1;
+    sequencer.probe_everything();
+    env.agent.probe_traffic   = 1'b1;
+    env.agent.probe_percent   = 5;
+    sequencer.cycles(400);
+    env.slice.traffic       = 1'b0;
+    env.agent.probe_traffic = 1'b0;
+    sequencer.conserve("apb reset, after abandoned writes");
+    sequencer.apb_expect(REG_TAG_PARITY, 32'(env.model.parity_errors), 32'hFFFF, "TAG_PARITY after writes of INJECT abandoned by APB resets");
+    sequencer.check_registers("apb reset, after abandoned writes");
   endtask
 
   // ----------------------------------------------------------------------
