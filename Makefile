@@ -19,7 +19,7 @@ FLOW    := flow/settings.tcl flow/common.tcl tools/tools.mk
 # Router hooks that the layout stages source; synthesis does not read them
 LAYOUT_HOOKS := tools/clock_tree.tcl
 
-.PHONY: synth outline floorplan pdn scan gplace stitch place cts route final gds views picture \
+.PHONY: synth outline floorplan pdn scan gplace stitch place cts route repair final gds views picture \
         check-floorplan check-floorplan-bad check-skew check-skew-bad
 
 # ----------------------------------------------------------------------
@@ -38,6 +38,7 @@ stitch_inputs    = $(FLOW) flow/scan_stitch.tcl $(FUNC_SDC)
 place_inputs     = $(FLOW) flow/detail_place.tcl $(FUNC_SDC)
 cts_inputs       = $(FLOW) flow/clock_tree.tcl tools/clock_tree.tcl $(FUNC_SDC)
 route_inputs     = $(FLOW) flow/route.tcl $(FUNC_SDC)
+repair_inputs    = $(FLOW) flow/route_repair.tcl $(FUNC_SDC)
 final_inputs     = $(FLOW) flow/final.tcl
 gds_inputs       = flow/gds.py
 views_inputs     = $(FLOW) flow/views.tcl $(FUNC_SDC)
@@ -86,7 +87,8 @@ $(eval $(call stage,stitch,scan_stitch,build/gplace/amo.odb))
 $(eval $(call stage,place,detail_place,build/stitch/amo.odb))
 $(eval $(call stage,cts,clock_tree,build/place/amo.odb))
 $(eval $(call stage,route,route,build/cts/amo.odb))
-$(eval $(call stage,final,final,build/route/amo.odb))
+$(eval $(call stage,repair,route_repair,build/route/amo.odb))
+$(eval $(call stage,final,final,build/repair/amo.odb))
 
 # ----------------------------------------------------------------------
 # GDS, pictures and hand-off views
@@ -137,14 +139,15 @@ build/views/%: build/final/%
 check-floorplan: build/place/amo.odb
 	scripts/check_floorplan build/floorplan/amo.def build/place/amo.def
 
-check-skew: build/cts/amo.odb build/route/amo.odb
-	for stage in cts route; do \
+check-skew: build/cts/amo.odb build/repair/amo.odb
+	for stage in cts repair; do \
 	    SKEW_STAGE=$$stage $(PNR_SCRIPT) scripts/clock_skew.tcl 2>&1 | tee build/$$stage/clock_skew.log || exit 1; \
 	done
 
 # A limit of 1 ps must be refused, so this target fails if the check passes it.
 check-skew-bad: build/cts/amo.odb
-	if SKEW_STAGE=cts SKEW_LIMIT=1 $(PNR_SCRIPT) scripts/clock_skew.tcl > build/cts/clock_skew_bad.log 2>&1; then \
+	if SKEW_STAGE=cts SKEW_LIMIT=1 SKEW_REPORT=build/cts/clock_skew_bad.rpt \
+	    $(PNR_SCRIPT) scripts/clock_skew.tcl > build/cts/clock_skew_bad.log 2>&1; then \
 	    echo "clock_skew passed a limit of 1 ps"; exit 1; \
 	else \
 	    grep "skew over" build/cts/clock_skew_bad.log; \
@@ -167,6 +170,10 @@ check-floorplan-bad:
 equivalence: build/place/amo.odb
 	$(EQUIVALENCE) build/place/amo.v build/equivalence_place
 
+# The same for the routed netlist, after the repairs have rebuilt cones of logic
+equivalence-final: build/final/amo.odb
+	$(EQUIVALENCE) build/final/amo.v build/equivalence_final
+
 # Constraints and taps of the placed design, before routing
 early: build/place/amo.odb
 	signoff run signoff/amo.toml -j $(THREADS) --early build/place/amo.def --out build/signoff/early
@@ -180,10 +187,17 @@ function-checks:
 ci:
 	scripts/ci function-checks place equivalence early check-floorplan check-floorplan-bad
 
-.PHONY: equivalence early function-checks ci
+.PHONY: equivalence equivalence-final early function-checks ci
 
 # Small picture of the placed layout for the README, generated from the flow's picture
 readme-picture: build/place/amo.png
 	convert build/place/amo.png -resize 640x -colors 64 doc/images/amo_placed.png
 
 .PHONY: readme-picture
+
+# ----------------------------------------------------------------------
+# Protocol models and own checks
+# ----------------------------------------------------------------------
+
+include model/model.mk
+include scripts/checks.mk

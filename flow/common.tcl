@@ -24,6 +24,17 @@ proc open_stage {stage} {
     read_db build/$stage/$::design.odb
 }
 
+# Slow corner for setup and fast corner for hold, both in one session
+proc open_stage_corners {stage} {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib $::corner_libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db build/$stage/$::design.odb
+}
+
 proc save_stage {stage} {
     file mkdir build/$stage
     write_db build/$stage/$::design.odb
@@ -54,18 +65,40 @@ proc read_timing {} {
 }
 
 # ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Case analysis holds scan_en and test_mode constant, and repair_design passes the
+# nets of such ports by, though sign-off still holds them to the slew limit. The
+# case is lifted for the repair and the constraints are read again after it.
+proc repair_limits {} {
+    unset_case_analysis [get_ports [list $::scan_enable_port test_mode]]
+    repair_design
+    read_timing
+}
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
-# Before stitching, the scan inputs of the flops are open and are left out.
+# Before stitching, the scan inputs of the flops are open and are left out. Once the
+# clocks are propagated, the timer lists the input ports that nothing reads, and these
+# are left out too.
 proc check_constraints {args} {
     sta::redirect_string_begin
     check_setup -verbose -unconstrained_endpoints -no_clock
     set report [sta::redirect_string_end]
+    set unread {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+            dict set unread [$bterm getName] 1
+        }
+    }
     set faults {}
     foreach line [split $report \n] {
         set item [string trim $line]
-        if {$item eq "" || [string match Warning:* $item]} {
+        if {$item eq "" || [string match Warning:* $item] || [dict exists $unread $item]} {
             continue
         }
         if {"-scan_inputs_open" in $args && [string match */SI $item]} {
@@ -91,4 +124,21 @@ proc check_supplies {} {
     if {[llength $open] > 0} {
         error "[llength $open] supply pins are unconnected, first [lindex $open 0]"
     }
+}
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+# Setup paths at the slow corner and hold paths at the fast one go to the stage's
+# folder, and the worst slack of each path group and the limits to the log.
+proc report_corners {stage} {
+    report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
+        -fields {slew capacitance fanout} -digits 1 > build/$stage/timing_setup.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > build/$stage/timing_hold.rpt
+    report_checks -path_delay max -scenes slow -format slack_only -digits 1
+    report_checks -path_delay min -scenes fast -format slack_only -digits 1
+    report_tns -max -digits 1
+    report_tns -min -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
 }

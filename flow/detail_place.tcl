@@ -12,6 +12,9 @@ read_timing
 # Repair and legal placement
 # ----------------------------------------------------------------------
 
+# Each port that switches gets a buffer of its own, so that no port meets logic.
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 

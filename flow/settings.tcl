@@ -20,17 +20,21 @@ set cell_lefs           [list \
 set macro_master        fakeram_256x64
 set macro_lef           $lef_dir/$macro_master.lef
 
-# Slow corner, every threshold flavour that synthesis may pick
-set slow_libs {}
-foreach flavour {R L SL} {
-    lappend slow_libs \
-        $lib_dir/asap7sc7p5t_AO_${flavour}VT_SS_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_INVBUF_${flavour}VT_SS_nldm_220122.lib.gz \
-        $lib_dir/asap7sc7p5t_OA_${flavour}VT_SS_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_SIMPLE_${flavour}VT_SS_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
+# Liberty of each corner, every threshold flavour that synthesis may pick. The SRAM
+# macro has a typical view only, which serves every corner.
+foreach {corner tag} {slow SS typical TT fast FF} {
+    set corner_libs($corner) {}
+    foreach flavour {R L SL} {
+        lappend corner_libs($corner) \
+            $lib_dir/asap7sc7p5t_AO_${flavour}VT_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_INVBUF_${flavour}VT_${tag}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${flavour}VT_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${flavour}VT_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_${tag}_nldm_220123.lib
+    }
+    lappend corner_libs($corner) $lib_dir/$macro_master.lib
 }
-lappend slow_libs $lib_dir/$macro_master.lib
+set slow_libs $corner_libs(slow)
 
 # Repairs add no flops, clock gates or SLVT cells, and leave the SLVT share to synthesis
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_SL}
@@ -120,3 +124,39 @@ set scan_enable_port    scan_en
 set core_chains         8
 set apb_chains          1
 set scan_column_width   8.0
+
+# ----------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------
+
+# LVT buffers only, so that the tree holds no SLVT cell
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer   BUFx12f_ASAP7_75t_L
+
+# The tree builder gets half of the skew budget, and routing and the fast
+# corner share the rest.
+set skew_limit          80
+set clock_tree_skew     40
+
+# Repair margins in ps, for the extraction to come
+set setup_margin        10
+set hold_margin         8
+
+# The routed layout gets a repair round when its hold slack falls under this, in
+# ps. The port budgets count from a register picked near the mean arrival, and
+# the pick moves by a few ps between the flow's sessions and sign-off's.
+set routed_hold_floor   5
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Share of each signal layer that global routing keeps free for detailed routing
+set route_adjustment    0.25
+
+# Fillers of every threshold flavour, since the placer fills a gap to match its neighbours
+set fill_cells          {}
+foreach flavour {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set extraction_rules    $platform_dir/rcx_patterns.rules

@@ -47,3 +47,39 @@ named in the last column.
      - not run
      - 19,799
      - First placement
+   * - L1
+     - routed, hand-off views
+     - +55.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 20,312
+     - Clock tree, routing and the first layout checks
+   * - L2
+     - routed, hand-off views
+     - +66.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 20,321
+     - Clock tree, routing and the first layout checks
+   * - L3
+     - routed, hand-off views
+     - +70.2
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 20,311
+     - Clock tree, routing and the first layout checks
+   * - L4
+     - routed, hand-off views
+     - +70.1
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 20,432
+     - Clock tree, routing and the first layout checks
