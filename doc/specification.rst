@@ -609,4 +609,297 @@ and checks the data that each update, read and probe leaves or returns.
 12.3  Model-checking results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The results are entered from the models' runs.
+The line protocol and the slot pipeline are checked by two Murphi models in
+``model/``. ``make model`` translates each run to C with Rumur (Debian package
+``rumur``, version 2025.02.02, installed by the target when missing), compiles
+it with ``cc -O2 -mcx16``, runs the verifier on four threads with a limit of
+five minutes, and fails on any error or time-out. The runs are not part of CI.
+Each run is a copy of one model with some constants changed, and its outputs
+are kept in ``build/model/``.
+
+12.3.1  Message model
+"""""""""""""""""""""
+
+``amo_messages.m`` holds two blocks, their home and one line, which is the
+smallest system in which two local reads of a line meet at the home. Each block
+has the line's partial, two snapshot entries, the intake of two requests and
+one probe in acceptance order, two eviction entries, an outbound FIFO of three
+entries in slot order, its credit counter and ``north_link_up``. The home holds
+the reduced line, one input queue per block whose entries are that block's
+credits, the pending reads, and at most one outstanding probe per block. Block 0
+can take one core reset. A line value counts the updates of each block, so a
+double count or a lost update always changes it. For this reason add is the only
+operator modelled.
+
+The home works each block's queue in arrival order, with one exception. While a
+READ_HOME of a block is in service, the home may take an EVICT or PROBE_ACK of
+the same block from behind it. It answers a read after the other block's
+PROBE_ACK, and it sets ``north_home_included`` when it has merged a data message
+that the reader sent after the READ_HOME. The block then returns the home line
+unmerged.
+
+The message model checks the following properties:
+
+* A read returns every update of its own block accepted before the read slot,
+  and counts none twice.
+* A read returns every update of the other block accepted before the home
+  received the READ_HOME, except those discarded by a core reset, and counts
+  none twice.
+* The reduced line, the partials and the lines held in FIFOs and home queues
+  add up to the accepted updates, less those discarded by a core reset.
+* No message arrives that its receiver does not expect. This covers a home line
+  for a free snapshot entry or for a block whose link is low, a PROBE_ACK
+  without a probe, a second READ_HOME for a pending entry, a message beyond the
+  credits and a credit beyond the grant.
+* Every operation budget is finite, so a state from which no rule can fire is
+  reported as a deadlock unless every read is answered and every queue is empty.
+
+12.3.2  Pipeline model
+""""""""""""""""""""""
+
+``amo_pipeline.m`` follows the slot schedule edge by edge, with one set, two
+ways, two lines in that set and two words per line. A word has one bit. Add
+adds one, and AND clears the word, so the two identities differ. The model holds
+the tag table with each line's operator, the not-recently-used bit, every data
+word with its error state, the two slots in flight with their stage registers,
+the column write registers, the forward record of the slot ahead (way and
+written-column mask), the two snapshot entries with their home-line registers,
+the snapshot preselect register and the merge result register. A slot can start
+at every even edge with any update, read or probe, or stay idle. Idle slots
+stand for every stall that the eviction buffer or the FIFO can cause. One error
+can be injected per run, into any word as it is written. Words that were never
+written, or that belong to a line no longer resident, are held undefined, so
+any read of them is an error.
+
+The pipeline model checks the following properties:
+
+* Every word that a slot takes from the line, from the macro or forwarded,
+  equals the reference value (the identity at allocation combined with every
+  later update, in slot order). Words with a double error are not compared.
+* A word with a double error is never rewritten with fresh check bits, except
+  by an allocation or by a slot that took the column from the write register
+  and so never read the macro's word.
+* A column is forwarded only from a write register that the slot ahead wrote.
+* Every read response equals the home line merged with the snapshot's reference
+  words, or the home line alone when the snapshot holds no partial or the line
+  is marked included.
+* Every response leaves within six cycles of its home line, counted as for
+  ``FIGURE read_merge_cycles``, and within four when only one merge is pending.
+
+The complete pipeline model does not finish within five minutes, so it runs in
+two parts. The slot part runs every operation and injection, and releases a
+snapshot entry once its words are checked. The merge part keeps the snapshot
+entries until the response, restricts updates and probes to one line, and
+injects no error.
+
+12.3.3  Results
+"""""""""""""""
+
+The runs that must pass gave the following results on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - States
+     - Time
+     - Result
+   * - ``messages``
+     - block 0 two updates, two reads and one core reset; block 1 two updates
+       and one read; three credits
+     - 13,066,480
+     - 110 s
+     - no error
+   * - ``messages_two_reads``
+     - both blocks one update and two reads; block 0 one core reset
+     - 4,825,451
+     - 41 s
+     - no error
+   * - ``pipeline_slots``
+     - every operation, one injected error
+     - 2,371,152
+     - 46 s
+     - no error
+   * - ``pipeline_merge``
+     - reads of both lines, updates and probes of one line, two snapshot entries
+     - 2,686,018
+     - 55 s
+     - no error
+   * - ``pipeline_single_merge``
+     - as ``pipeline_merge`` with one snapshot entry and a limit of four cycles
+     - 73,152
+     - 1 s
+     - no error
+
+Each of the following runs changes one rule and must fail with the error shown.
+They keep the checks able to find these faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Error found
+   * - ``messages_strict_order``
+     - home answers strictly in arrival order
+     - deadlock
+   * - ``messages_no_included``
+     - home takes messages early but never sets included
+     - read counts an own update twice
+   * - ``messages_own_exact``
+     - read must exclude own updates accepted after it
+     - read sees an own update accepted after it
+   * - ``messages_two_credits``
+     - two credits, both blocks with two reads
+     - deadlock
+   * - ``pipeline_forward_raw``
+     - write register holds the injected word without its mark
+     - slot reads a stale or corrupt word
+   * - ``pipeline_keep_mask``
+     - double-error column stays in the written mask
+     - forwarded column was not written by the slot ahead
+   * - ``pipeline_latency_five``
+     - merge limit of five cycles
+     - read merge over its latency limit
+
+With four threads the verifier can report a different trace on each run. The
+traces below are the shortest forms of what it reported.
+
+12.3.4  Directed tests from the counterexamples
+"""""""""""""""""""""""""""""""""""""""""""""""
+
+In the tests below, L, X and Y are lines of one set with different tags (for
+example byte addresses 0x1000 and 0x5000), all updates are 64-bit add to
+word 0 unless stated, and the agent model also plays a second block.
+
+**Both blocks read one line.** In the model, both blocks update the line and
+read it. Both READ_HOMEs go into service, the home probes each block for the
+other's read, and each PROBE_ACK waits behind its own block's READ_HOME. A home
+that answers strictly in arrival order waits forever. The test sets home word 10
+and a partial of 2 for L at the agent's second block, which also has a read of L
+outstanding. The block updates L with 1 and reads L. The agent probes L while it
+holds the READ_HOME, takes the PROBE_ACK (word 0 = 1) before answering, and
+returns home word 13 with ``north_home_included`` high. The response must be 13.
+A second run answers the READ_HOME first with home word 12 and included low, and
+the response must again be 13. A block that merges a line marked included
+returns 14.
+
+**Own update after a read.** In the model, a block reads the line, updates it,
+and evicts it, so EVICT follows READ_HOME in the FIFO. The home takes the EVICT
+first and marks the line included, so the read returns an update accepted after
+it. The test sets home word 10. The block updates L with 1, reads L, updates L
+with 1 again, and then updates L with another operator, which sends EVICT with
+word 0 = 2. An agent that answers first with included low gives a response of
+11. An agent that merges the EVICT first gives a response of 12 with included
+high. Both results are correct and the testbench must accept either.
+
+**Credits held by READ_HOME.** In the model, both blocks read twice, their
+READ_HOMEs hold both credits of each block, and each PROBE_ACK waits in its FIFO
+for a credit. The test grants exactly three credits. The block updates L with 1
+and reads L twice, and the agent holds both READ_HOMEs and their credits and
+probes L. The PROBE_ACK must leave on the third credit. Both responses must
+equal the home line merged once with the update.
+
+**Injected error forwarded.** In the model, a write register that holds the
+injected word, flipped bits and all, makes the next slot add to a corrupt word
+and write it with fresh check bits. The test arms INJECT for a single error in
+column 0, updates X word 1 with 7 (which allocates X and writes word 0 with the
+injection) and, in the next slot, X word 0 with 5, then probes X. The second
+update forwards the word as written, so the PROBE_ACK must carry word 0 = 5 and
+ECC_CORR must read 0. The same sequence with a double error gives the same
+words. A design that forwards the flipped word gives 4 or 6.
+
+**Double-error column kept in the mask.** In the model, the update that meets a
+double error leaves its column in the written mask, so the next update to the
+word forwards a write register that holds another line's word. The test arms
+INJECT for a double error in column 0 and then runs four back-to-back updates:
+Y word 0 with 1 (allocates Y, word 0 stored as 0x2), X word 0 with 5 (allocates
+X in the other way), Y word 0 with 1, and Y word 0 with 1. Both later updates to
+Y must be dropped, and a probe of Y must return word 0 = 0x2 with ECC_UNCORR at 3.
+A design that keeps the column in the mask writes 6 with fresh check bits.
+
+**Two home lines around an update.** In the model, two reads of a line are
+outstanding behind a stream of updates. The home line for snapshot 1 arrives at
+an edge after which an update holds the lanes, and the home line for snapshot 0
+arrives in the next cycle. Snapshot 0 is merged first, and snapshot 1 answers
+six cycles after its home line. The test streams updates to L word 1, reads L
+twice, and returns the two home lines in consecutive cycles in both phases of
+the update stream. Both responses must be correct and within eight cycles. These
+merges met contention and are not counted in ``FIGURE read_merge_cycles``.
+
+12.3.5  Decisions made for the models
+"""""""""""""""""""""""""""""""""""""
+
+The following rules were chosen where the design rules left a choice. The RTL,
+the agent model of the testbench and the reference model follow them.
+
+* The agent works a block's messages for a line in arrival order. While a
+  READ_HOME of that block is in service, it may take an EVICT or PROBE_ACK from
+  behind it, and it may start a READ_HOME queued behind it.
+  ``north_home_included`` is high exactly when the agent has merged an EVICT or
+  PROBE_ACK with data that the reading block sent after that READ_HOME.
+* A local read therefore returns at least every own update accepted before its
+  slot. It can also return own updates accepted after its slot, up to the first
+  EVICT or PROBE_ACK that follows its READ_HOME, when the agent merges that
+  message first. Either result is correct. A slice that needs a read to exclude
+  its own later updates must not send them while the read is outstanding.
+* The agent keeps a READ_HOME's credit until it sends the home line. It must
+  then grant at least three credits, one more than the two reads that can be
+  outstanding, or two blocks that both read twice deadlock. The eight credits
+  of this specification meet this.
+* At a core reset the agent still handles what it received while the link was
+  up. It merges EVICT and PROBE_ACK data, a received PROBE_ACK answers its
+  probe, and READ_HOMEs are dropped with their home lines. A probe without a
+  PROBE_ACK counts as answered without data. The agent sends no probe to a block
+  whose link is low and counts that block as holding no partial. Updates in the
+  intake at the reset are lost with the partial.
+* The agent has at most one probe outstanding per block, sends one probe for
+  each read that needs it, and probes every other block, because no block
+  announces its partials.
+* READ_HOME enters the outbound FIFO at edge 2k+3, together with the loading of
+  the snapshot and the eviction entries, so a home line never arrives before its
+  snapshot is complete.
+* An injected error lands in the macro only. The write register holds the word
+  as it was meant to be written, so the slot behind it, which forwards the
+  column, neither sees nor counts the error, and its write replaces the
+  corrupted word. Only a later slot that reads the macro sees the error.
+* The snapshot word is preselected at the edge before a lane cycle that no
+  update holds, for the lowest-numbered entry whose home line is registered or
+  arriving at that edge. An update holds the lanes in its lane cycle even when a
+  double error drops its operand. A snapshot entry is freed at the edge at which
+  the response register is loaded. With two merges pending the worst case is six
+  cycles. With one merge it is four, or three when no update holds the lanes.
+* A write of slot k to a line that slot k+1 probed or replaced still reaches the
+  macro. It is harmless, because those words are rewritten or never read again.
+
+12.3.6  Limits of the models
+""""""""""""""""""""""""""""
+
+The message model does not cover the following:
+
+* A second line in the set. The victim update of a core stands for a conflict
+  miss or an operator change that evicts the line. Other lines share the FIFO,
+  the eviction entries and the credits but send no messages in the model.
+* Operators other than add, 32-bit halves, errors and tag parity losses.
+* More than the budgets in the results table, a core reset of block 1, and
+  reissue of reads by the slice after its link rises.
+* Wire delay. Messages, credits and home lines move in one step. A request that
+  meets an empty intake and a free slot runs in the same step, which adds no
+  new order of slots.
+* Both blocks reading twice together with two updates each, which exceeds five
+  minutes. That case runs with one update per block.
+
+The pipeline model does not cover the following:
+
+* The slot and merge parts together. The merge part uses one line's updates and
+  probes and no injected error.
+* More than one set, words wider than one bit, and operands other than add one
+  and AND zero. A single and a double error flip the same bit and differ only
+  in the flags.
+* Four lanes, in which a merge takes two cycles.
+* The eviction buffer, the outbound FIFO, credits, the intake and the probe
+  buffer. Their stalls appear as idle slots, and a home line can arrive at any
+  edge after its snapshot is loaded.
+* Tag parity, the error counters, poison bits, resets and the APB side. An
+  injection stands for any corrupted write, once per run.
