@@ -45,7 +45,8 @@
       "+test=core_reset +seed=7",
       "+test=apb_reset +seed=8",
       "+test=directed +seed=9",
-      "+test=upsets +seed=10"
+      "+test=upsets +seed=10",
+      "+test=counterexamples +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -808,7 +808,8 @@ column 0, updates X word 1 with 7 (which allocates X and writes word 0 with the
 injection) and, in the next slot, X word 0 with 5, then probes X. The second
 update forwards the word as written, so the PROBE_ACK must carry word 0 = 5 and
 ECC_CORR must read 0. The same sequence with a double error gives the same
-words. A design that forwards the flipped word gives 4 or 6.
+words. A design that forwards the flipped word gives 6 with the single error
+and 8 with the double error.
 
 **Double-error column kept in the mask.** In the model, the update that meets a
 double error leaves its column in the written mask, so the next update to the
@@ -864,12 +865,18 @@ the agent model of the testbench and the reference model follow them.
   as it was meant to be written, so the slot behind it, which forwards the
   column, neither sees nor counts the error, and its write replaces the
   corrupted word. Only a later slot that reads the macro sees the error.
-* The snapshot word is preselected at the edge before a lane cycle that no
-  update holds, for the lowest-numbered entry whose home line is registered or
-  arriving at that edge. An update holds the lanes in its lane cycle even when a
-  double error drops its operand. A snapshot entry is freed at the edge at which
-  the response register is loaded. With two merges pending the worst case is six
-  cycles. With one merge it is four, or three when no update holds the lanes.
+* In the model the snapshot word is preselected at the edge before a lane cycle
+  that no update holds, for the lowest-numbered entry whose home line is
+  registered or arriving at that edge. An update holds the lanes in its lane
+  cycle even when a double error drops its operand. A snapshot entry is freed at
+  the edge at which the response register is loaded. With two merges pending the
+  worst case is six cycles. With one merge it is four, or three when no update
+  holds the lanes.
+* The RTL preselects as soon as an entry's home line is registered, without
+  waiting for a free lane cycle, so the first home line to arrive is merged
+  first. The model does not hold this schedule. The testbench covers it
+  (``test=counterexamples``, two home lines in consecutive cycles in both phases
+  of an update stream), where the responses took five and six cycles.
 * A write of slot k to a line that slot k+1 probed or replaced still reaches the
   macro. It is harmless, because those words are rewritten or never read again.
 

@@ -178,6 +178,11 @@ package amo_ref_pkg;
     line_t         expected;
     longint        home_cycle;
 
+    // Filled in by the response
+    bit            responded;
+    line_t         response_line;
+    longint        response_cycle;
+
     function new(int number_in);
       number        = number_in;
       tag           = 4'd0;
@@ -194,6 +199,10 @@ package amo_ref_pkg;
       home_line     = '0;
       expected      = '0;
       home_cycle    = 0;
+
+      responded      = 1'b0;
+      response_line  = '0;
+      response_cycle = 0;
     endfunction
   endclass
 
@@ -240,6 +249,14 @@ package amo_ref_pkg;
     bit [2:0]      inject_column;
     bit            inject_tag;
 
+    // Slot ahead, whose written columns the next slot may forward
+    bit            schedule_known;
+    int            forward_doubts;
+    bit            next_adjacent;
+    int            ahead_set;
+    int            ahead_way;
+    bit [7:0]      ahead_written;
+
     // Outbound order and end-to-end image
     expected_message expected[$];
     line_t         golden[line_address_t];
@@ -248,9 +265,10 @@ package amo_ref_pkg;
     int            resets_seen;
 
     function new(int seed_in);
-      seed        = seed_in;
-      reads_seen  = 0;
-      resets_seen = 0;
+      seed           = seed_in;
+      forward_doubts = 0;
+      reads_seen     = 0;
+      resets_seen    = 0;
       clear_state();
     endfunction
 
@@ -277,6 +295,12 @@ package amo_ref_pkg;
       inject_double = 1'b0;
       inject_column = 3'd0;
       inject_tag    = 1'b0;
+
+      schedule_known = 1'b1;
+      next_adjacent  = 1'b0;
+      ahead_set      = -1;
+      ahead_way      = 0;
+      ahead_written  = 8'd0;
       expected.delete();
     endfunction
 
@@ -390,10 +414,40 @@ package amo_ref_pkg;
         mark_lost({tag[set][way], 8'(set)});
     endfunction
 
+    // Forwarding
+    // The slot that starts two edges after the slot ahead, on the same set and
+    // way, takes the columns that slot wrote from the write registers. These
+    // hold the word as it was meant to be written, so an injected flip that
+    // reached the macro is neither seen nor counted.
+    function bit [7:0] forwarded(int set, int way);
+      bit [7:0] errors;
+      if (set != ahead_set || way != ahead_way)
+        return 8'd0;
+      if (!schedule_known) begin
+        for (int w = 0; w < WORDS; w++)
+          errors[w] = fault(set, way, w) != FAULT_CLEAN;
+        if ((errors & ahead_written) != 8'd0)
+          forward_doubts++;
+        return 8'd0;
+      end
+      return next_adjacent ? ahead_written : 8'd0;
+    endfunction
+
+    function void slot_done(int set, int way, bit [7:0] written);
+      ahead_set     = set;
+      ahead_way     = way;
+      ahead_written = written;
+      next_adjacent = 1'b0;
+    endfunction
+
     // Whole-line read through the decoders
-    function line_t read_line(int set, int way);
+    function line_t read_line(int set, int way, bit [7:0] bypass);
       line_t result;
       for (int w = 0; w < WORDS; w++) begin
+        if (bypass[w]) begin
+          result[64*w +: 64] = data[set][way][w];
+          continue;
+        end
         case (fault(set, way, w))
           FAULT_SINGLE: begin
             count_corrected();
@@ -435,9 +489,9 @@ package amo_ref_pkg;
       expected.push_back(entry);
     endfunction
 
-    function void evict(int set, int way);
+    function void evict(int set, int way, bit [7:0] bypass);
       line_t line;
-      line = read_line(set, way);
+      line = read_line(set, way, bypass);
       expect_message(MSG_EVICT, {tag[set][way], 8'(set)}, op[set][way], line, null);
     endfunction
 
@@ -462,6 +516,8 @@ package amo_ref_pkg;
       int            hit;
       int            victim;
       bit            half;
+      bit [7:0]      bypass;
+      bit [7:0]      written;
       bit [33:0]     line_tag;
       line_address_t line;
       line_t         image;
@@ -478,8 +534,13 @@ package amo_ref_pkg;
 
       hit = lookup(set, line_tag);
       if (hit >= 0 && op[set][hit] == update_op) begin
-        case (fault(set, hit, w))
-          FAULT_DOUBLE: count_uncorrected();
+        bypass  = forwarded(set, hit);
+        written = 8'd1 << w;
+        case (bypass[w] ? FAULT_CLEAN : fault(set, hit, w))
+          FAULT_DOUBLE: begin
+            count_uncorrected();
+            written = 8'd0;
+          end
           FAULT_SINGLE: begin
             count_corrected();
             write_word(set, hit, w, update_word(update_op, data[set][hit][w], operand, half));
@@ -487,9 +548,11 @@ package amo_ref_pkg;
           default: write_word(set, hit, w, update_word(update_op, data[set][hit][w], operand, half));
         endcase
         nru[set] = (hit == 0);
+        slot_done(set, hit, written);
       end else if (hit >= 0) begin
-        evict(set, hit);
+        evict(set, hit, forwarded(set, hit));
         allocate(set, hit, line_tag, update_op, w, half, operand);
+        slot_done(set, hit, 8'hFF);
       end else begin
         if (!valid[set][0])
           victim = 0;
@@ -498,8 +561,9 @@ package amo_ref_pkg;
         else
           victim = int'(nru[set]);
         if (valid[set][victim])
-          evict(set, victim);
+          evict(set, victim, forwarded(set, victim));
         allocate(set, victim, line_tag, update_op, w, half, operand);
+        slot_done(set, victim, 8'hFF);
       end
     endfunction
 
@@ -524,9 +588,10 @@ package amo_ref_pkg;
       if (hit >= 0) begin
         record.has_partial = 1'b1;
         record.op          = op[set][hit];
-        record.snapshot    = read_line(set, hit);
+        record.snapshot    = read_line(set, hit, forwarded(set, hit));
         nru[set]           = (hit == 0);
       end
+      slot_done(set, (hit >= 0) ? hit : 0, 8'd0);
       expect_message(MSG_READ_HOME, line, 4'd0, '0, record);
       return record;
     endfunction
@@ -538,11 +603,12 @@ package amo_ref_pkg;
       set = int'(line[7:0]);
       hit = lookup(set, line[41:8]);
       if (hit >= 0) begin
-        expect_message(MSG_ACK_DATA, line, op[set][hit], read_line(set, hit), null);
+        expect_message(MSG_ACK_DATA, line, op[set][hit], read_line(set, hit, forwarded(set, hit)), null);
         valid[set][hit] = 1'b0;
       end else begin
         expect_message(MSG_ACK_EMPTY, line, 4'd0, '0, null);
       end
+      slot_done(set, (hit >= 0) ? hit : 0, 8'd0);
     endfunction
 
     // Lines the block holds, for the closing probes

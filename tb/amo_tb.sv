@@ -700,17 +700,18 @@ module amo_tb;
     wait (started);
     startup();
     case (test_name)
-      "workload":   sequencer.test_workload();
-      "reads":      sequencer.test_reads();
-      "idle":       sequencer.test_idle();
-      "probes":     sequencer.test_probes();
-      "operators":  sequencer.test_operators();
-      "ecc":        sequencer.test_ecc();
-      "core_reset": test_core_reset();
-      "apb_reset":  test_apb_reset();
-      "directed":   sequencer.test_directed();
-      "upsets":     sequencer.test_upsets();
-      default:      env.fail($sformatf("unknown test %s", test_name));
+      "workload":        sequencer.test_workload();
+      "reads":           sequencer.test_reads();
+      "idle":            sequencer.test_idle();
+      "probes":          sequencer.test_probes();
+      "operators":       sequencer.test_operators();
+      "ecc":             sequencer.test_ecc();
+      "core_reset":      test_core_reset();
+      "apb_reset":       test_apb_reset();
+      "directed":        sequencer.test_directed();
+      "upsets":          sequencer.test_upsets();
+      "counterexamples": sequencer.test_counterexamples();
+      default:           env.fail($sformatf("unknown test %s", test_name));
     endcase
     sequencer.finish_run();
   end

@@ -277,7 +277,16 @@ package amo_tb_pkg;
     line_t      base;
     longint     due;
     bit         later_partial;
+    bit         holds_credit;
   endclass
+
+  // How the home answers a READ_HOME once it has taken a later EVICT or
+  // PROBE_ACK with data of the same line
+  typedef enum int {
+    HOME_RANDOM,
+    HOME_IN_ORDER,
+    HOME_MERGED_FIRST
+  } home_rule_t;
 
   class home_agent;
     bench_reporter report;
@@ -293,6 +302,9 @@ package amo_tb_pkg;
     int            credit_delay_min;
     int            credit_delay_max;
     bit            credit;
+    int            credit_limit;
+    bit            hold_read_credit;
+    int            read_credits_held;
 
     // Home lines
     pending_home   pending[$];
@@ -300,6 +312,7 @@ package amo_tb_pkg;
     int            home_delay_min;
     int            home_delay_max;
     int            included_percent;
+    home_rule_t    home_rule;
     int            release_order;
     read_record    snap_owner[2];
     bit            home_valid;
@@ -318,6 +331,13 @@ package amo_tb_pkg;
     bit            probe_valid;
     line_address_t probe_address;
 
+    // Second block, whose partial the home folds in before it answers
+    line_t         other_partial[line_address_t];
+
+    // Data messages taken, by line
+    line_t         data_taken[line_address_t];
+    int            data_count[line_address_t];
+
     int            messages[4];
     int            home_lines_sent;
     int            home_lines_adjacent;
@@ -335,10 +355,14 @@ package amo_tb_pkg;
       credit_delay_min    = 1;
       credit_delay_max    = 4;
       credit              = 1'b0;
+      credit_limit        = CREDIT_LIMIT;
+      hold_read_credit    = 1'b0;
+      read_credits_held   = 0;
       hold_home           = 1'b0;
       home_delay_min      = 2;
       home_delay_max      = 16;
       included_percent    = 0;
+      home_rule           = HOME_RANDOM;
       release_order       = 0;
       snap_owner[0]       = null;
       snap_owner[1]       = null;
@@ -367,16 +391,29 @@ package amo_tb_pkg;
       return memory[line];
     endfunction
 
+    // Credits at the block, on the port, due back or kept with a READ_HOME
+    function int circulating();
+      return credits_held + int'(credit) + credit_due.size() + read_credits_held;
+    endfunction
+
+    function void restore_credits(longint cycle);
+      credit_limit = CREDIT_LIMIT;
+      while (circulating() < credit_limit)
+        credit_due.push_back(cycle);
+    endfunction
+
     // Link transitions
     function void link_rise(longint cycle);
       credits_held = 0;
+      read_credits_held = 0;
       credit_due.delete();
-      for (int i = 0; i < CREDIT_LIMIT; i++)
+      for (int i = 0; i < credit_limit; i++)
         credit_due.push_back(cycle);
     endfunction
 
     function void link_down();
       credits_held = 0;
+      read_credits_held = 0;
       credit_due.delete();
       pending.delete();
       snap_owner[0] = null;
@@ -390,6 +427,7 @@ package amo_tb_pkg;
     // Message taken by the home, after the check against the model
     function void take(bit [1:0] kind, line_address_t address, bit [3:0] op, line_t line, bit snap, read_record read, longint cycle);
       pending_home entry;
+      bit          keep_credit;
 
       messages[kind]++;
       credits_held--;
@@ -397,10 +435,20 @@ package amo_tb_pkg;
         report.fail($sformatf("%s for line %h sent without a credit", message_name(kind), address));
         credits_held = 0;
       end
-      credit_due.push_back(cycle + random.between(credit_delay_min, credit_delay_max));
+
+      // Credit return, unless the grant shrinks or a READ_HOME keeps it
+      keep_credit = 1'b0;
+      if (circulating() < credit_limit) begin
+        if (kind == MSG_READ_HOME && read != null && hold_read_credit)
+          keep_credit = 1'b1;
+        else
+          credit_due.push_back(cycle + random.between(credit_delay_min, credit_delay_max));
+      end
 
       case (kind)
         2'd0, 2'd1: begin
+          data_taken[address] = line;
+          data_count[address] = data_count.exists(address) ? data_count[address] + 1 : 1;
           memory[address] = merge_line(op, memory_line(address), line);
           foreach (pending[i])
             if (pending[i].read.line_address == address)
@@ -418,11 +466,25 @@ package amo_tb_pkg;
             entry.base       = memory_line(address);
             entry.due        = cycle + random.between(home_delay_min, home_delay_max);
             entry.later_partial = 1'b0;
+            entry.holds_credit  = keep_credit;
+            if (keep_credit)
+              read_credits_held++;
             pending.push_back(entry);
           end
         end
         default: ;
       endcase
+    endfunction
+
+    // Probe answer of the second block, taken by the home before the home line
+    function void fold_other_block(pending_home entry);
+      line_address_t line;
+      line = entry.read.line_address;
+      if (!other_partial.exists(line))
+        return;
+      memory[line] = merge_line(4'd0, memory_line(line), other_partial[line]);
+      entry.base   = merge_line(4'd0, entry.base, other_partial[line]);
+      other_partial.delete(line);
     endfunction
 
     function int pick_home(longint next_edge);
@@ -475,8 +537,18 @@ package amo_tb_pkg;
         if (chosen >= 0) begin
           entry = pending[chosen];
           pending.delete(chosen);
-          read               = entry.read;
-          read.home_included = random.percent(included_percent);
+          read = entry.read;
+          fold_other_block(entry);
+          if (entry.holds_credit) begin
+            read_credits_held--;
+            credit_due.push_back(next_edge + random.between(credit_delay_min, credit_delay_max));
+          end
+
+          case (home_rule)
+            HOME_IN_ORDER:     read.home_included = 1'b0;
+            HOME_MERGED_FIRST: read.home_included = entry.later_partial;
+            default:           read.home_included = random.percent(included_percent);
+          endcase
 
           // An included home line carries either a later EVICT or PROBE_ACK of the
           // line, as the home now holds it, or the snapshot folded in by the home.
@@ -641,7 +713,14 @@ package amo_tb_pkg;
     longint          window_last;
     int              window_updates;
 
+    // Slot start predicted for the last accepted operation
+    longint          last_slot;
+    longint          last_accept;
+    bit              schedule_known;
+    int              forward_doubts;
+
     // Read merges
+    read_record      read_log[$];
     activity_mark    activity[$];
     int              merges;
     int              quiet_merges;
@@ -665,6 +744,10 @@ package amo_tb_pkg;
       window_first          = 0;
       window_last           = 0;
       window_updates        = 0;
+      last_slot             = -16;
+      last_accept           = -16;
+      schedule_known        = 1'b1;
+      forward_doubts        = 0;
       merges                = 0;
       quiet_merges          = 0;
       longest_quiet_merge   = -1;
@@ -692,6 +775,31 @@ package amo_tb_pkg;
         if (activity[i].cycle >= read.home_cycle - QUIET_WINDOW && activity[i].read != read)
           return 1'b0;
       return 1'b1;
+    endfunction
+
+    // A slot starts one edge after its acceptance at the earliest, after the
+    // slots ahead of it, and two or at least four edges after the previous
+    // one. Waits for an eviction entry or FIFO room are not predicted. They
+    // need the block short of credits, so the prediction is dropped then and
+    // taken up again once the block has been idle with credits.
+    function void follow_schedule();
+      if (agent.credits_held < 2)
+        schedule_known = 1'b0;
+      else if (!schedule_known && cycle - last_accept > 12 && model.expected.size() == 0)
+        schedule_known = 1'b1;
+      model.schedule_known = schedule_known;
+    endfunction
+
+    function bit slot_adjacent();
+      longint start;
+      last_accept = cycle;
+      start = cycle + 1;
+      if (start < last_slot + 2)
+        start = last_slot + 2;
+      if (start == last_slot + 3)
+        start = last_slot + 4;
+      slot_adjacent = (start == last_slot + 2);
+      last_slot     = start;
     endfunction
 
     function bit quiet();
@@ -771,6 +879,9 @@ package amo_tb_pkg;
                            read.line_address, latency, MERGE_LIMIT));
         end
       end
+      read.responded      = 1'b1;
+      read.response_line  = pins.south_rsp_line;
+      read.response_cycle = cycle;
       slice.responses++;
       slice.remove(read);
       if (read.snap >= 0 && agent.snap_owner[read.snap] == read)
@@ -825,6 +936,8 @@ package amo_tb_pkg;
       end
       link_up = pins.north_link_up;
 
+      follow_schedule();
+
       // First cycle with ready high after a reset
       if (pins.south_req_ready && awaiting_ready) begin
         first_ready_chances++;
@@ -836,8 +949,10 @@ package amo_tb_pkg;
       // Request first, then probe
       if (slice.valid && pins.south_req_ready) begin
         request = slice.take();
+        model.next_adjacent = slot_adjacent();
         if (request.read) begin
           read = model.read(request.address, slice.current_tag);
+          read_log.push_back(read);
           slice.outstanding.push_back(read);
           slice.accepted_reads++;
           mark(read);
@@ -854,9 +969,14 @@ package amo_tb_pkg;
         end
       end
       if (agent.probe_valid && pins.north_probe_ready) begin
+        model.next_adjacent = slot_adjacent();
         model.probe(agent.probe_address);
         agent.probe_valid = 1'b0;
         mark(null);
+      end
+      if (model.forward_doubts != forward_doubts) begin
+        fail("an injected error waits in a column of the slot ahead, but after a wait for credits the bench cannot tell whether the next slot forwards it");
+        forward_doubts = model.forward_doubts;
       end
 
       // Outbound message
@@ -1847,6 +1967,340 @@ package amo_tb_pkg;
 
       conserve("directed");
       check_registers("directed, end");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Run counterexamples: the traces of the message and pipeline models
+    // ----------------------------------------------------------------------
+
+    // Home value of a line that neither the block nor the home has touched
+    function void set_home_word(line_address_t line, int w, word_t value);
+      line_t home;
+      home = env.agent.memory_line(line);
+      home[64*w +: 64] = value;
+      env.agent.memory[line] = home;
+      env.model.golden[line] = home;
+    endfunction
+
+    // Partial of the second block, which the home takes before it answers
+    function void other_block_update(line_address_t line, int w, word_t operand);
+      line_t partial;
+      line_t image;
+      partial = '0;
+      partial[64*w +: 64] = operand;
+      env.agent.other_partial[line] = partial;
+      image = env.model.golden_line(line);
+      image[64*w +: 64] = image[64*w +: 64] + operand;
+      env.model.golden[line] = image;
+    endfunction
+
+    function void release_homes();
+      foreach (env.agent.pending[i])
+        env.agent.pending[i].due = 0;
+      env.agent.hold_home = 1'b0;
+    endfunction
+
+    function int data_seen(line_address_t line);
+      return env.agent.data_count.exists(line) ? env.agent.data_count[line] : 0;
+    endfunction
+
+    function read_record logged_read(int index, string where);
+      if (index < env.read_log.size())
+        return env.read_log[index];
+      env.fail($sformatf("%s: read %0d was never accepted", where, index));
+      return null;
+    endfunction
+
+    task wait_accepted();
+      while (env.slice.valid || env.slice.script.size() > 0)
+        cycles(1);
+    endtask
+
+    task wait_data(line_address_t line, int count, string where);
+      for (int waited = 0; data_seen(line) < count; waited++) begin
+        if (waited > 400) begin
+          env.fail($sformatf("%s: no EVICT or PROBE_ACK with data for line %h in %0d cycles", where, line, waited));
+          return;
+        end
+        cycles(1);
+      end
+    endtask
+
+    task clear_error_counters();
+      apb_write(REG_ECC_CORR, 32'h0);
+      apb_write(REG_ECC_UNCORR, 32'h0);
+      apb_write(REG_STICKY, 32'h0000_0007);
+      env.model.corrected   = 0;
+      env.model.uncorrected = 0;
+      env.model.clear_sticky(32'h0000_0007);
+    endtask
+
+    // Checks against the values the specification gives
+    function void expect_data_word(line_address_t line, int w, word_t value, string where);
+      if (!env.agent.data_taken.exists(line))
+        env.fail($sformatf("%s: the home took no data message for line %h", where, line));
+      else if (env.agent.data_taken[line][64*w +: 64] != value)
+        env.fail($sformatf("%s: word %0d of the last data message for line %h is %h, the specification gives %h",
+                           where, w, line, env.agent.data_taken[line][64*w +: 64], value));
+    endfunction
+
+    function void expect_response(read_record read, word_t home, bit included, word_t value, string where);
+      if (read == null)
+        return;
+      if (read.home_line[63:0] != home || read.home_included != included)
+        env.fail($sformatf("%s: the agent answered word 0 %0d with north_home_included %0d, the test needs %0d with %0d",
+                           where, read.home_line[63:0], read.home_included, home, included));
+      if (!read.responded)
+        env.fail($sformatf("%s: no response to the read (tag %0d)", where, read.tag));
+      else if (read.response_line[63:0] != value)
+        env.fail($sformatf("%s: south_rsp_line word 0 is %0d (tag %0d, cycle %0d), the specification gives %0d",
+                           where, read.response_line[63:0], read.tag, read.response_cycle, value));
+    endfunction
+
+    // Both blocks read one line. The home holds word 0 = 10 and the second
+    // block a partial of 2, folded in by the home before it answers.
+    task both_blocks_read(line_address_t line, bit included);
+      string where;
+      int    first;
+      int    acks;
+
+      where = $sformatf("both blocks read line %h, north_home_included %0d", line, included);
+      set_home_word(line, 0, 64'd10);
+      other_block_update(line, 0, 64'd2);
+      env.agent.home_rule = included ? HOME_MERGED_FIRST : HOME_IN_ORDER;
+      env.agent.hold_home = included;
+      first = env.read_log.size();
+      acks  = data_seen(line);
+
+      issue_update(line, 0, 1'b0, 4'd0, 64'd1);
+      issue_read(line);
+
+      // Probe answered while the READ_HOME waits
+      if (included) begin
+        wait_reads(1);
+        issue_probe(line);
+        wait_data(line, acks + 1, where);
+        expect_data_word(line, 0, 64'd1, where);
+        release_homes();
+      end
+      wait_quiet(where);
+      expect_response(logged_read(first, where), included ? 64'd13 : 64'd12, included, 64'd13, where);
+
+      if (!included) begin
+        issue_probe(line);
+        wait_quiet({where, ", probe"});
+        expect_data_word(line, 0, 64'd1, {where, ", probe"});
+      end
+      env.agent.home_rule = HOME_RANDOM;
+    endtask
+
+    // Own update after a read, then an operator change that sends EVICT
+    // with word 0 = 2. Either home answer is correct.
+    task own_update_after_read(line_address_t line, bit merged_first, ref bit [1:0] outcomes);
+      string      answer;
+      string      where;
+      int         first;
+      int         evicts;
+      read_record read;
+
+      if (merged_first)
+        answer = "EVICT merged first";
+      else
+        answer = "read answered first";
+      where = $sformatf("own update after a read of line %h, %s", line, answer);
+      set_home_word(line, 0, 64'd10);
+      env.agent.home_rule = merged_first ? HOME_MERGED_FIRST : HOME_IN_ORDER;
+      env.agent.hold_home = merged_first;
+      first  = env.read_log.size();
+      evicts = data_seen(line);
+
+      issue_update(line, 0, 1'b0, 4'd0, 64'd1);
+      issue_read(line);
+      issue_update(line, 0, 1'b0, 4'd0, 64'd1);
+      issue_update(line, 3, 1'b0, 4'd2, 64'h40);
+      wait_data(line, evicts + 1, where);
+      expect_data_word(line, 0, 64'd2, where);
+      if (merged_first)
+        release_homes();
+      wait_quiet(where);
+
+      read = logged_read(first, where);
+      if (read == null)
+        return;
+      if (!read.responded)
+        env.fail($sformatf("%s: no response to the read (tag %0d)", where, read.tag));
+      else if (read.response_line[63:0] == 64'd11 && !read.home_included)
+        outcomes[0] = 1'b1;
+      else if (read.response_line[63:0] == 64'd12 && read.home_included)
+        outcomes[1] = 1'b1;
+      else
+        env.fail($sformatf("%s: south_rsp_line word 0 is %0d with north_home_included %0d (tag %0d, cycle %0d), the specification allows 11 with 0 or 12 with 1",
+                           where, read.response_line[63:0], read.home_included, read.tag, read.response_cycle));
+      env.agent.home_rule = HOME_RANDOM;
+    endtask
+
+    // Three credits in circulation, two of them kept with the READ_HOMEs,
+    // so the PROBE_ACK must leave on the third
+    task credits_kept_by_reads(line_address_t line);
+      string where;
+      int    first;
+      int    acks;
+
+      where = $sformatf("credits kept by two READ_HOMEs of line %h", line);
+      wait_quiet(where);
+
+      // Shrink the grant to three credits
+      env.agent.credit_limit = 3;
+      for (int i = 0; i < CREDIT_LIMIT - 3; i++)
+        issue_probe(line_of(int'(line[7:0]) + 1, 70 + i));
+      wait_quiet({where, ", credits returned"});
+      if (env.agent.circulating() != 3 || env.agent.credits_held != 3)
+        env.fail($sformatf("%s: the block holds %0d credits of %0d in circulation, expected 3 of 3",
+                           where, env.agent.credits_held, env.agent.circulating()));
+
+      set_home_word(line, 0, 64'd20);
+      env.agent.hold_read_credit = 1'b1;
+      env.agent.hold_home        = 1'b1;
+      env.agent.home_rule        = HOME_MERGED_FIRST;
+      first = env.read_log.size();
+      acks  = data_seen(line);
+
+      issue_update(line, 0, 1'b0, 4'd0, 64'd1);
+      issue_read(line);
+      issue_read(line, 1);
+      wait_reads(2);
+      issue_probe(line);
+      wait_data(line, acks + 1, where);
+      if (env.agent.read_credits_held != 2 || env.agent.pending.size() != 2)
+        env.fail($sformatf("%s: PROBE_ACK taken with %0d credits kept and %0d home lines held, expected 2 and 2",
+                           where, env.agent.read_credits_held, env.agent.pending.size()));
+      expect_data_word(line, 0, 64'd1, where);
+
+      release_homes();
+      wait_quiet(where);
+      for (int r = 0; r < 2; r++)
+        expect_response(logged_read(first + r, where), 64'd21, 1'b1, 64'd21, $sformatf("%s, read %0d", where, r));
+
+      env.agent.hold_read_credit = 1'b0;
+      env.agent.home_rule        = HOME_RANDOM;
+      env.agent.restore_credits(env.cycle);
+      wait_quiet({where, ", credits restored"});
+    endtask
+
+    // Injected error in a column that the next slot forwards
+    task injected_error_forwarded(line_address_t line, bit double_error);
+      string where;
+
+      where = $sformatf("injected %s error forwarded, line %h", double_error ? "double" : "single", line);
+      clear_error_counters();
+      write_inject(double_error ? 32'h0000_0003 : 32'h0000_0001);
+      issue_update(line, 1, 1'b0, 4'd0, 64'd7);
+      issue_update(line, 0, 1'b0, 4'd0, 64'd5);
+      wait_accepted();
+      issue_probe(line);
+      wait_quiet(where);
+
+      expect_data_word(line, 0, 64'd5, where);
+      expect_data_word(line, 1, 64'd7, where);
+      apb_expect(REG_ECC_CORR, 32'h0, 32'hFFFF, {where, ": ECC_CORR"});
+      apb_expect(REG_ECC_UNCORR, 32'h0, 32'hFFFF, {where, ": ECC_UNCORR"});
+      check_registers(where);
+    endtask
+
+    // Double error met by an update, whose column the next update must read
+    // from the macro again
+    task double_error_not_forwarded(line_address_t y, line_address_t x);
+      string where;
+
+      where = $sformatf("double error column left out of forwarding, lines %h and %h", y, x);
+      clear_error_counters();
+      write_inject(32'h0000_0003);
+      issue_update(y, 0, 1'b0, 4'd0, 64'd1);
+      issue_update(x, 0, 1'b0, 4'd0, 64'd5);
+      issue_update(y, 0, 1'b0, 4'd0, 64'd1);
+      issue_update(y, 0, 1'b0, 4'd0, 64'd1);
+      wait_accepted();
+      issue_probe(y);
+      wait_quiet(where);
+
+      // Identity 0 plus 1, with bits 0 and 1 flipped in the macro
+      expect_data_word(y, 0, 64'h2, where);
+      apb_expect(REG_ECC_UNCORR, 32'd3, 32'hFFFF, {where, ": ECC_UNCORR"});
+      apb_expect(REG_ECC_CORR, 32'h0, 32'hFFFF, {where, ": ECC_CORR"});
+      check_registers(where);
+    endtask
+
+    // Two home lines in consecutive cycles while a stream of updates holds the lanes
+    task home_lines_around_updates(line_address_t line, int offset, bit snapshot_one_first);
+      string      where;
+      int         first;
+      int         quiet_before;
+      read_record reads[2];
+
+      where = $sformatf("home lines around updates, offset %0d, snapshot %0d first", offset, snapshot_one_first);
+      issue_update(line, 1, 1'b0, 4'd0, 64'd1);
+      wait_quiet(where);
+      first        = env.read_log.size();
+      quiet_before = env.quiet_merges;
+
+      env.agent.hold_home = 1'b1;
+      issue_read(line);
+      issue_read(line, 1);
+      wait_reads(2);
+      for (int i = 0; i < 16; i++)
+        issue_update(line, 1, 1'b0, 4'd0, 64'd1);
+      cycles(6 + offset);
+      foreach (env.agent.pending[i])
+        env.agent.pending[i].due = (env.agent.pending[i].read.snap == int'(snapshot_one_first)) ? 0 : env.cycle + 3;
+      env.agent.hold_home = 1'b0;
+      wait_quiet(where);
+
+      for (int r = 0; r < 2; r++) begin
+        reads[r] = logged_read(first + r, where);
+        if (reads[r] == null)
+          return;
+        if (!reads[r].responded)
+          env.fail($sformatf("%s: no response to read %0d (tag %0d)", where, r, reads[r].tag));
+        else if (reads[r].response_cycle - reads[r].home_cycle > MERGE_LIMIT)
+          env.fail($sformatf("%s: read %0d (snapshot %0d) answered %0d cycles after its home line, limit %0d",
+                             where, r, reads[r].snap, reads[r].response_cycle - reads[r].home_cycle, MERGE_LIMIT));
+      end
+      if (reads[0].home_cycle - reads[1].home_cycle != 1 && reads[1].home_cycle - reads[0].home_cycle != 1)
+        env.fail($sformatf("%s: home lines at cycles %0d and %0d, not consecutive", where, reads[0].home_cycle, reads[1].home_cycle));
+      if (env.quiet_merges != quiet_before)
+        env.fail($sformatf("%s: a merge met no contention by the bench's rule and entered read_merge_cycles", where));
+    endtask
+
+    task test_counterexamples();
+      bit [1:0] outcomes;
+
+      env.agent.home_delay_min = 2;
+      env.agent.home_delay_max = 6;
+
+      // Pipeline model: injected errors and forwarding
+      injected_error_forwarded(line_of(224, 1), 1'b0);
+      injected_error_forwarded(line_of(225, 1), 1'b1);
+      double_error_not_forwarded(line_of(226, 1), line_of(226, 2));
+
+      // Message model: reads against EVICT and PROBE_ACK
+      both_blocks_read(line_of(228, 1), 1'b1);
+      both_blocks_read(line_of(229, 1), 1'b0);
+      outcomes = 2'b00;
+      own_update_after_read(line_of(230, 1), 1'b0, outcomes);
+      own_update_after_read(line_of(231, 1), 1'b1, outcomes);
+      if (outcomes != 2'b11)
+        env.fail($sformatf("own update after a read: 11 with included low seen %0d, 12 with included high seen %0d, each was to be seen once",
+                           outcomes[0], outcomes[1]));
+      credits_kept_by_reads(line_of(232, 1));
+
+      // Pipeline model: merges in both phases of an update stream
+      for (int offset = 0; offset < 4; offset++) begin
+        home_lines_around_updates(line_of(236, 1), offset, 1'b1);
+        home_lines_around_updates(line_of(236, 1), offset, 1'b0);
+      end
+
+      conserve("counterexamples");
+      check_registers("counterexamples, end");
     endtask
   endclass
 
