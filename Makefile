@@ -10,7 +10,7 @@ include tools/tools.mk
 
 export THREADS
 export FUNC_SDC := constraints/amo_func.sdc
-export OUTLINE  := build/outline/outline.tcl
+export OUTLINE  := flow/outline.tcl
 
 NETLIST := build/synth/amo.v
 STAMPS  := build/stamps
@@ -60,7 +60,8 @@ synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.stamp
 	$(SYNTHESIZE) $(@D)
 
-outline: $(OUTLINE)
+# The outline is frozen in flow/outline.tcl; this target derives it again to compare
+outline: build/outline/outline.tcl
 
 build/outline/outline.tcl: $(STAMPS)/outline.stamp $(NETLIST)
 	mkdir -p $(@D)
@@ -194,6 +195,24 @@ readme-picture: build/place/amo.png
 	convert build/place/amo.png -resize 640x -colors 64 doc/images/amo_placed.png
 
 .PHONY: readme-picture
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# The whole sign-off run of the routed block. It takes about 20 minutes.
+SIGNOFF_CORES ?= 8
+
+signoff-run: final views
+	signoff run signoff/amo.toml -j $(SIGNOFF_CORES)
+
+# Sign-off and the project's own checks, each of which must refuse its bad input
+signoff:
+	scripts/ci signoff-run own-checks check-skew check-skew-bad check-floorplan \
+	    check-floorplan-bad scan-sim-bad reset-x-bad slvt-share-bad bench-figures-bad \
+	    power-ratio-bad
+
+.PHONY: signoff signoff-run
 
 # ----------------------------------------------------------------------
 # Protocol models and own checks

@@ -36,7 +36,9 @@ sdc  = ["constraints/amo_shift.sdc"]
 # two rails 25 um apart along x. Each source point lies on an M9 strap
 # under a pad of its rail; scripts/bump_sources lists them from the DEF.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
 sources.VDD = [
     ["M9", 8.480, 19.330],
     ["M9", 8.480, 23.330],
