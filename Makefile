@@ -190,9 +190,9 @@ ci:
 
 .PHONY: equivalence equivalence-final early function-checks ci
 
-# Small picture of the placed layout for the README, generated from the flow's picture
-readme-picture: build/place/amo.png
-	convert build/place/amo.png -resize 640x -colors 64 doc/images/amo_placed.png
+# Small picture of the routed layout for the README, generated from the flow's picture
+readme-picture: build/final/amo.png
+	convert build/final/amo.png -resize 640x -colors 64 doc/images/amo_routed.png
 
 .PHONY: readme-picture
 

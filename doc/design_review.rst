@@ -16,8 +16,8 @@ and M1 to M6 came from those cases, and C1 to C5 from reading the
 specification against the Insolation-AMO requirements. A finding is serious
 when it gives wrong data, a hang or a missed limit, and minor otherwise.
 Each fix is now part of the Insolation-AMO Specification or the
-Insolation-AMO Interface. No covering test or run has been made yet, and all
-rows are open. A later change to the architecture is checked in the same way
+Insolation-AMO Interface. The status column gives the test or run that closed each row, or why it
+is still open. A later change to the architecture is checked in the same way
 and adds its rows here.
 
 The findings are listed below.
@@ -44,7 +44,8 @@ The findings are listed below.
      - ``test=directed`` (allocation then hit, update, probe and update,
        read then update), ``test=operators`` (low then high half),
        pipeline model
-     - open
+     - closed: ``test=directed`` and ``test=operators`` pass, pipeline
+       model finds no error
    * - R2
      - A read merge in the free cycle reloads the lane result register
        that the next update forwards from, so A word 0 becomes 505 instead
@@ -53,7 +54,7 @@ The findings are listed below.
      - Each column forwards from a write register loaded at the write
        edge. The merge has a result register of its own.
      - ``test=reads`` (counter stream, home lines in both clock phases)
-     - open
+     - closed: ``test=reads`` passes
    * - R3
      - A home line that waits a cycle for the lanes is overwritten by a
        second home line in the next cycle. With four lanes any two home
@@ -63,7 +64,8 @@ The findings are listed below.
        home line's snapshot index.
      - ``test=reads`` (consecutive home lines, with and without updates,
        eight and four lanes)
-     - open
+     - closed for eight lanes: ``test=reads`` passes; four lanes are not
+       simulated
    * - R4
      - With credits withheld, a read of A (partial 5) and then a probe of
        A send PROBE_ACK first. The home answers 105 and the block returns
@@ -71,7 +73,7 @@ The findings are listed below.
      - serious
      - One outbound FIFO for all message types, in slot order.
      - ``test=probes`` (both orders, credits withheld), message model
-     - open
+     - closed: ``test=probes`` passes, message model finds no error
    * - R5
      - A core reset with a READ_HOME, a probe and all credits outstanding
        loses the PROBE_ACK, takes credits during initialisation and
@@ -81,7 +83,8 @@ The findings are listed below.
        drops owed home lines, takes outstanding probes as answered and
        grants credits to a counter starting at zero.
      - ``test=core_reset`` (read on the first ready cycle)
-     - open
+     - closed: ``test=core_reset`` passes, message model with a core
+       reset finds no error
    * - R6
      - A registered ready that is high when ``core_rst_n`` falls completes
        a handshake that the reset then clears, and the slice or agent is
@@ -92,7 +95,7 @@ The findings are listed below.
        state, and the falling link outputs report it.
      - ``test=core_reset`` (reset asserted between edges with valid and
        ready high)
-     - open
+     - closed: ``test=core_reset`` passes
    * - R7
      - A short core reset during a pending APB write gives
        ``apb_pslverr`` while the core still makes the write. A late
@@ -103,7 +106,7 @@ The findings are listed below.
        request until it has seen it low after reset.
      - ``test=core_reset`` (pulses of one to eight cycles at each phase of
        a read and a write), ``test=apb_reset``
-     - open
+     - closed: ``test=core_reset`` passes
    * - R8
      - A snapshot word with a double error merges when the column's flag
        belongs to another slot, and an update gives a bad word fresh check
@@ -115,7 +118,8 @@ The findings are listed below.
        registers.
      - ``test=ecc``, then the late change's poisoned-word test (delayed
        home line, update then eviction, probe)
-     - open
+     - open: the provisions stand and ``test=directed`` checks the poison
+       outputs low; the late change is not made yet
    * - R9
      - Utilisation counted over the core less the macros gives a core of
        208 x 130 um, with the bands at 73% and near 90% after layout.
@@ -124,7 +128,8 @@ The findings are listed below.
        250 x 156 um, bands at 13% to 34%, 14 um channels.
      - first floorplan and global placement (band density, overflow,
        sign-off's utilisation)
-     - open
+     - closed: runs P1 and L4 (53.8% at the floorplan, no overflow, bands
+       at 3% to 46%)
    * - R10
      - With 150 leaf gates on the idle trunk and the intake and tag flops
        ungated, idle power is about 33% of the workload's (estimate).
@@ -133,7 +138,7 @@ The findings are listed below.
        flops ungated, no SLVT flops.
      - ``test=idle`` and ``test=workload`` power after the first clock
        tree
-     - open
+     - closed, estimate: idle power 3.5% of the workload's on run L4
    * - R11
      - Macro-pair gates drive their pins directly while large flop groups
        need three buffer levels, so flops are clocked 130 to 170 ps after
@@ -142,7 +147,7 @@ The findings are listed below.
      - No useful skew for the macros, equal depth below every gate, line
        groups gated by column.
      - first clock tree (skew over all sinks at SS and FF)
-     - open
+     - closed: 21.9 ps at SS and 15.2 ps at FF over all sinks on run L4
    * - R12
      - The macro clock pin draws 1.3 pJ an edge even when disabled. With
        1.2 mW added, the check and tag pairs reach about 3 mW each and the
@@ -151,7 +156,8 @@ The findings are listed below.
      - Macro clocks gated while not accessed, M7 straps, M8 and M9 widened
        over the rows, a source point under each 16 um pad.
      - first routed layout (drop with bump sources and workload activity)
-     - open
+     - closed, estimate: 0.62% static drop per rail with the bump sources
+       and the workload's activity (run W2)
    * - R13
      - A 40 ps useful-skew offset at SS is 22 ps at FF. Register-driven
        macro inputs miss the 50 ps hold, and layout adds 5,800 to 7,300
@@ -161,40 +167,42 @@ The findings are listed below.
        input in the channels, 10,000 cells reserved for layout.
      - first clock tree (FF hold at the macros before repair), first
        routed layout (cell count)
-     - open
+     - closed: 13 of 1,500 macro inputs missed hold by at most 3.0 ps
+       before repair, 40,354 cells after it (run L4)
    * - M1
      - ``test_mode`` drives nothing.
      - minor
      - ``test_mode`` bypasses the reset synchronisers, with a crossing
        entry of its own in shift mode.
      - first routed layout (scan shift simulation, crossing check)
-     - open
+     - closed: scan shift simulation and crossing check pass on run L4
    * - M2
      - Gates enabled by write alone give no clock edge to a reset or a
        macro read.
      - minor
      - Gates open on any read, write or reset of their group.
      - ``test=core_reset``, ``test=reads``
-     - open
+     - closed: ``test=core_reset`` and ``test=reads`` pass
    * - M3
      - Error flags of forwarded columns are counted.
      - minor
      - Flags of forwarded columns are masked.
      - ``test=ecc`` (injected error, then a forwarded update)
-     - open
+     - closed: the masked flags are checked by test=counterexamples (an
+       injected error forwarded at once) and the pipeline model
    * - M4
      - The 4-bit operator leaves no code for a read.
      - minor
      - A separate read flag, ``south_req_read``.
      - ``test=reads``
-     - open
+     - closed: ``test=reads`` passes
    * - M5
      - The north band holds the home-line registers as well as the
        eviction buffer, about 2,700 flops rather than 1,700.
      - minor
      - Band heights derived from all units placed in each band.
      - first floorplan and global placement (north band density)
-     - open
+     - closed: north band at 23% cell density on run L4
    * - M6
      - The home merge path leaves out the snapshot-index fan-out and a
        compare-then-select min and max.
@@ -202,7 +210,7 @@ The findings are listed below.
      - Snapshot word preselected one cycle ahead, path budgeted at
        750 ps.
      - first clock tree (setup at SS)
-     - open
+     - closed: setup slack +70.1 ps at SS on run L4
    * - C1
      - Two blocks read one line. Each READ_HOME waits at the home for the
        other block's partial line, or the home takes a PROBE_ACK from a
@@ -213,7 +221,8 @@ The findings are listed below.
        waits, and answers with ``north_home_included``. The block then
        returns the home line unmerged.
      - message model, ``test=probes``
-     - open
+     - closed: message model finds no error with two blocks,
+       ``test=reads`` and ``test=probes`` pass
    * - C2
      - An update meets a double error and writes nothing, but its column
        stays in the written mask. The next slot forwards the write
@@ -222,7 +231,8 @@ The findings are listed below.
      - The column with the double error is removed from the written mask.
      - ``test=ecc`` (double error, then an update to the same word),
        pipeline model
-     - open
+     - closed: ``test=ecc`` and ``test=upsets`` pass, pipeline model
+       shows the fault when the mask is kept
    * - C3
      - A tag parity error has no defined outcome. A corrupt tag can hit
        for another line or send a wrong address home.
@@ -230,7 +240,7 @@ The findings are listed below.
      - A way with bad parity never hits and is not sent home. It is written
        invalid, counted and reported by a sticky bit.
      - ``test=ecc`` (tag injection)
-     - open
+     - closed: ``test=ecc`` passes
    * - C4
      - The asynchronous reset assertion reaches the ready outputs and the
        synchronous resets untimed, so flops may disagree on the cycle in
@@ -239,7 +249,7 @@ The findings are listed below.
      - One more register after each reset synchroniser. It resets the
        domain and forces the domain's ready outputs low.
      - ``test=core_reset``, ``test=apb_reset``
-     - open
+     - closed: ``test=core_reset`` and ``test=apb_reset`` pass
    * - C5
      - After a core reset alone the slice waits forever for responses to
        reads whose snapshots were discarded.
@@ -247,4 +257,4 @@ The findings are listed below.
      - ``south_link_up`` output. The slice cancels its outstanding reads
        while it is low.
      - ``test=core_reset``
-     - open
+     - closed: ``test=core_reset`` passes

@@ -312,23 +312,26 @@ a request until it has seen the request low.
 ~~~~~~~~~~~~
 
 Utilisation is measured as sign-off measures it, standard cells and macros
-over the core area, and starts at the specification's 54%. The
-standard-cell area of the first synthesis is not known yet, and the outline
-below is derived from the planned estimate of about 7,000 um2 after scan
-insertion (section 10.3). It is derived again from the first synthesis and
-fixed at RTL freeze.
+over the core area, and starts at the specification's 54%. The plan
+derived a core of about 250 x 156 um from an estimated 7,000 um2 of cells
+after scan insertion (section 10.3). The first synthesis of the frozen RTL
+came to 4,778 um2, and the outline below is derived from it and fixed at
+RTL freeze. The core is rounded to the placement site (0.054 um) and the
+row height (0.270 um), and the die adds a margin of 1.08 um on every side.
 
-======================================  ================  ================================
-Quantity                                Value             Derivation
-======================================  ================  ================================
-Macro area                              14,045 um2        20 x 16.72 um x 42.0 um
-Standard-cell area after scan           7,000 um2         planned estimate
-Core area                               39,000 um2        (14,045 + 7,000) / 0.54
-Core outline                            250 x 156 um      1.6:1
-Macro row width                         237.2 um          five pairs of 16.72 + 14 + 16.72
-Height left for the bands               72 um             156 - 2 x 42.0
-Cell density outside the macros         28%               7,000 / (39,000 - 14,045)
-======================================  ================  ================================
+======================================  ======================  ==================================
+Quantity                                Value                   Derivation
+======================================  ======================  ==================================
+Macro area                              14,045 um2              20 x 16.72 um x 42.0 um
+Standard-cell area, first synthesis     4,778 um2               30,826 cells
+Tap cells                               192 um2                 estimate at the kit's spacing
+Core area                               35,252 um2              (14,045 + 4,778 + 192) / 0.54
+Core outline                            237.384 x 148.500 um    1.60:1, 4,396 sites x 550 rows
+Die outline                             239.544 x 150.660 um    core and 1.08 um margins
+Utilisation at the floorplan            53.8%                   measured with the placed taps
+Macro row width                         237.384 um              five pairs of 16.72 + 14.04 + 16.72
+Height left for the bands               64.5 um                 148.5 - 2 x 42.0
+======================================  ======================  ==================================
 
 5.2  Macro placement
 ~~~~~~~~~~~~~~~~~~~~
@@ -343,18 +346,22 @@ T the tag macro of the row's way.
 The macros are placed in mirrored pairs (MY, then R0), with the pins of
 each pair facing one shared channel of 14 um. The channel holds the hold
 cells of the macro inputs and the registers that drive and read the pair.
-The backs of neighbouring pairs abut. Each row is 237.2 um wide and leaves
-6.4 um at the west and east ends of the core. A placement keep-out of 1 um
-surrounds each macro except on an abutted back.
+The backs of neighbouring pairs abut. The rows span the whole core width,
+so the west and east macros stand flush with the core edge and the
+channels take the 14.04 um left between the pairs. A placement keep-out of
+1.08 um (four rows) surrounds each macro except on an abutted back.
 
 5.3  Bands
 ~~~~~~~~~~
 
 The standard cells are placed in three bands, each sliced by word under
 its column, with the control logic at the centre under the check and tag
-pair. The band heights below are derived from the planned size of each unit
-(section 10.3) at 0.365 um2 for each scan flop and about 0.08 um2 for other
-cells, and are set again with the outline.
+pair. The band heights below were first derived from the planned size of
+each unit (section 10.3) at 0.365 um2 for each scan flop and about 0.08 um2
+for other cells. With the frozen outline the north and south bands are
+12.96 um and 6.48 um high and the middle band takes the rest (about 45 um),
+from the share of the synthesized area in each band. The table keeps the
+planned figures.
 
 =============  =========  ======================================  =====  ==========  =======
 Band           Height     Contents                                Flops  Cells       Density

@@ -174,7 +174,7 @@ The routed netlist of L4 was proved equal to the RTL
 cones of logic. SLVT cells are 102 of 40,354 (0.3%), all from synthesis.
 
 5  Flow times
-============
+=============
 
 Each stage runs on four threads. The times of L4 are given below.
 

@@ -2,9 +2,9 @@
 .. first_synthesis.rst  First synthesis and the choice of LANES
 .. ----------------------------------------------------------------------
 
-================================
+=================================
 Run S1: first synthesis and LANES
-================================
+=================================
 
 1  Purpose
 ==========

@@ -83,3 +83,21 @@ named in the last column.
      - 0
      - 20,432
      - Clock tree, routing and the first layout checks
+   * - W1
+     - whole sign-off (FAIL: configuration)
+     - +70.1
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 20,293
+     - First whole sign-off
+   * - W2
+     - whole sign-off (PASS)
+     - +70.1
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 20,293
+     - First whole sign-off
