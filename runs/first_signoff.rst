@@ -12,7 +12,8 @@ Runs W1 and W2: first whole sign-off
 These runs hold the routed layout of run L4 to every check of the
 sign-off command in both modes, and then run the project's own checks
 (``make signoff``). W1 ran on the layout of L4 at commit ``8015533``'s RTL,
-W2 on the same RTL with the outline frozen in ``flow/outline.tcl`` and with
+W2 at commit ``20c74f7``, with the same RTL and the outline frozen in
+``flow/outline.tcl`` and with
 ``--record``, which wrote ``runs/signoff.csv``.
 
 2  Run W1

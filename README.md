@@ -23,7 +23,7 @@ signoff/amo.toml` gave SIGNOFF PASS (28 checks passed, five not
 applicable), and every own check passed and refused its bad input
 (`make signoff`). The block as a whole is not yet complete, because the
 late change is still to be taken as an ECO (below). Figures come from
-commit `8015533` with the outline frozen, and W2 is recorded in
+commit `20c74f7`, at which the outline was frozen, and W2 is recorded in
 `runs/first_signoff.rst`.
 
 RTL is frozen at commit `6bc1d29`: `rtl/` has not changed since, and a
