@@ -40,6 +40,28 @@ The late change that drives the poison bits (requirement 11) is not made
 yet, so the poison outputs are tied low and the ECO database, its sign-off
 and its hand-off views do not exist.
 
+## Open points and known limits
+
+- The late change (requirement 11) is not taken yet: no ECO script,
+  patch, database or hand-off views of it exist.
+- `LANES` is 8. Four lanes were synthesized once (run S1) but are not
+  simulated, so review finding R3's four-lane case is untested.
+- The pipeline model merges at the edge before a free lane cycle, while
+  the RTL merges the first home line to arrive. Only the testbench covers
+  the RTL's order (specification, section 12.3.5).
+- In the register block, the acknowledge, the core-side read data and the
+  held command fields take no reset, so that an access is answered with
+  `apb_pslverr` exactly when it had no effect. This rule needs the core to
+  stay inactive for about 20 core cycles after its reset, which the
+  256-cycle tag initialisation gives.
+- The testbench does not reach counter saturation at 0xFFFF or the
+  `test_mode` reset bypass; the scan shift simulation covers the bypass in
+  shift mode only.
+- Below each clock gate the tree is balanced in delay, not in buffer
+  levels (`runs/first_route.rst`).
+- Sign-off's `rtl` check rests 742 of 27,475 compare points on random
+  cycles rather than a proof.
+
 ## Targets and results
 
 Each figure below names the run that measured it. Runs are listed in
