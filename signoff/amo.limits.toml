@@ -82,3 +82,10 @@ max    = 2.0
 [[goal]]
 figure = "bench_max_read_merge_cycles"
 max    = 8
+
+# Outline frozen at RTL freeze (54% utilisation, near 1.6:1)
+
+[[goal]]
+figure = "die_area_um2"
+min    = 36089
+max    = 36090
