@@ -63,9 +63,9 @@ The findings are listed below.
      - One home-line register for each snapshot entry, selected by the
        home line's snapshot index.
      - ``test=reads`` (consecutive home lines, with and without updates,
-       eight and four lanes)
-     - closed for eight lanes: ``test=reads`` passes; four lanes are not
-       simulated
+       eight and four lanes). ``make bench-four-lanes`` repeats every
+       testbench run with four lanes, and all 11 runs pass.
+     - closed: ``test=reads`` passes with eight and with four lanes
    * - R4
      - With credits withheld, a read of A (partial 5) and then a probe of
        A send PROBE_ACK first. The home answers 105 and the block returns

@@ -139,6 +139,7 @@ var
   last_write      : forward_record;
   snapshots       : array [snap_id] of snapshot;
   preselect       : merge_register;
+  combining       : boolean;
   merge_result    : merge_register;
   reference       : array [way_id] of words;
   poisoned        : array [way_id] of columns;
@@ -316,7 +317,7 @@ begin
   end;
 end;
 
--- Response, merge result, home-line register and preselect all move at one
+-- Response, merge result, preselect and home-line register all move at one
 -- edge. lanes_free says whether the cycle after this edge has no update.
 procedure merge_edge(lanes_free : boolean; arrival : arrival_code);
 var
@@ -344,9 +345,9 @@ begin
   end;
 
   -- merge result register
-  if preselect.busy then
+  if combining then
     s := preselect.snap;
-    assert snapshots[s].state = SELECTED "preselect without a selected entry";
+    assert preselect.busy & snapshots[s].state = SELECTED "combine without a selected entry";
     merge_result.busy := true;
     merge_result.snap := s;
     for w : word_id do
@@ -357,22 +358,10 @@ begin
     preselect.busy := false;
   end;
 
-  -- home-line register
-  if arrival != 0 then
-    s := (arrival - 1) / 2;
-    alias entry : snapshots[s] do
-      assert entry.state = WAITING "home line for an entry not waiting";
-      for w : word_id do
-        entry.home[w] := home_word(s, w);
-      end;
-      entry.included := (arrival - 1) % 2 = 1;
-      entry.state := ARRIVED;
-      entry.age := 0;
-    end;
-  end;
-
-  -- preselect for a lane cycle that no update holds
-  if lanes_free then
+  -- The preselect takes a home line registered at an earlier edge, once the
+  -- register is empty or its combine ends here. It does not wait for free
+  -- lanes, so with one home line per edge the first to arrive goes first.
+  if !preselect.busy then
     found := false;
     for e : snap_id do
       if !found & snapshots[e].state = ARRIVED then
@@ -393,6 +382,23 @@ begin
         end;
         entry.state := SELECTED;
       end;
+    end;
+  end;
+
+  -- combine in the next cycle unless an update holds the lanes
+  combining := preselect.busy & lanes_free;
+
+  -- home-line register
+  if arrival != 0 then
+    s := (arrival - 1) / 2;
+    alias entry : snapshots[s] do
+      assert entry.state = WAITING "home line for an entry not waiting";
+      for w : word_id do
+        entry.home[w] := home_word(s, w);
+      end;
+      entry.included := (arrival - 1) % 2 = 1;
+      entry.state := ARRIVED;
+      entry.age := 0;
     end;
   end;
 end;
@@ -734,6 +740,7 @@ begin
   end;
   undefine preselect;
   preselect.busy := false;
+  combining := false;
   undefine merge_result;
   merge_result.busy := false;
   undefine reference;

@@ -49,7 +49,7 @@ pipeline_merge_EXPECT :=
 
 MODEL_RUNS += pipeline_single_merge
 pipeline_single_merge_SOURCE := amo_pipeline.m
-pipeline_single_merge_EDITS  := $(call set_const,FOCUS,FOCUS_MERGE) $(call set_const,SNAPSHOTS,1) $(call set_const,LATENCY_LIMIT,4)
+pipeline_single_merge_EDITS  := $(call set_const,FOCUS,FOCUS_MERGE) $(call set_const,SNAPSHOTS,1) $(call set_const,LATENCY_LIMIT,5)
 pipeline_single_merge_EXPECT :=
 
 # counterexamples
@@ -88,6 +88,11 @@ MODEL_RUNS += pipeline_latency_five
 pipeline_latency_five_SOURCE := amo_pipeline.m
 pipeline_latency_five_EDITS  := $(call set_const,FOCUS,FOCUS_MERGE) $(call set_const,LATENCY_LIMIT,5)
 pipeline_latency_five_EXPECT := read merge over its latency limit
+
+MODEL_RUNS += pipeline_single_latency_four
+pipeline_single_latency_four_SOURCE := amo_pipeline.m
+pipeline_single_latency_four_EDITS  := $(call set_const,FOCUS,FOCUS_MERGE) $(call set_const,SNAPSHOTS,1) $(call set_const,LATENCY_LIMIT,4)
+pipeline_single_latency_four_EXPECT := read merge over its latency limit
 
 # ===========================================================================
 # Targets

@@ -63,7 +63,15 @@ module amo_tb;
   logic [8:0]    scan_in;
   logic [8:0]    scan_out;
 
+  // The lane count is a define rather than a parameter, because the netlist
+  // that gate-level runs put in place of amo has no LANES parameter.
+`ifdef AMO_LANES
+  amo #(
+    .LANES (`AMO_LANES)
+  ) dut (
+`else
   amo dut (
+`endif
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
     .apb_pclk            (apb_pclk),
@@ -173,6 +181,10 @@ module amo_tb;
     env = new(seed);
     apb = new(env.report, APB_PERIOD / 2.0);
     sequencer = new(env, apb, test_name, seed);
+`ifdef AMO_LANES
+    sequencer.lanes = `AMO_LANES;
+    $display("amo built with %0d lanes", `AMO_LANES);
+`endif
     started = 1'b1;
   end
 

@@ -1033,6 +1033,7 @@ package amo_tb_pkg;
     event           core_sampled;
     event           apb_sampled;
     int             upsets_posted;
+    int             lanes;
 
     function new(amo_environment env_in, apb_master apb_in, string test_name_in, int seed_in);
       env           = env_in;
@@ -1040,6 +1041,7 @@ package amo_tb_pkg;
       test_name     = test_name_in;
       seed          = seed_in;
       upsets_posted = 0;
+      lanes         = 8;
       amo_fault_pkg::clear();
     endfunction
 
@@ -2235,6 +2237,7 @@ package amo_tb_pkg;
       string      where;
       int         first;
       int         quiet_before;
+      int         limit;
       read_record reads[2];
 
       where = $sformatf("home lines around updates, offset %0d, snapshot %0d first", offset, snapshot_one_first);
@@ -2255,15 +2258,19 @@ package amo_tb_pkg;
       env.agent.hold_home = 1'b0;
       wait_quiet(where);
 
+      // The merge of the second home line waits for the first and is not held
+      // to the interface's limit. Each lane group past the first adds a lane
+      // cycle to both merges, and between the updates a lane cycle takes two.
       for (int r = 0; r < 2; r++) begin
         reads[r] = logged_read(first + r, where);
         if (reads[r] == null)
           return;
+        limit = (reads[r].snap == int'(snapshot_one_first)) ? MERGE_LIMIT : MERGE_LIMIT + 4 * (8 / lanes - 1);
         if (!reads[r].responded)
           env.fail($sformatf("%s: no response to read %0d (tag %0d)", where, r, reads[r].tag));
-        else if (reads[r].response_cycle - reads[r].home_cycle > MERGE_LIMIT)
+        else if (reads[r].response_cycle - reads[r].home_cycle > limit)
           env.fail($sformatf("%s: read %0d (snapshot %0d) answered %0d cycles after its home line, limit %0d",
-                             where, r, reads[r].snap, reads[r].response_cycle - reads[r].home_cycle, MERGE_LIMIT));
+                             where, r, reads[r].snap, reads[r].response_cycle - reads[r].home_cycle, limit));
       end
       if (reads[0].home_cycle - reads[1].home_cycle != 1 && reads[1].home_cycle - reads[0].home_cycle != 1)
         env.fail($sformatf("%s: home lines at cycles %0d and %0d, not consecutive", where, reads[0].home_cycle, reads[1].home_cycle));
@@ -2271,8 +2278,52 @@ package amo_tb_pkg;
         env.fail($sformatf("%s: a merge met no contention by the bench's rule and entered read_merge_cycles", where));
     endtask
 
+    // One home line while a stream of updates holds every other lane cycle.
+    // The preselect does not wait for the lanes, so the combine takes the
+    // first free lane cycle after it and the latency depends on the phase.
+    task home_line_in_update_stream(line_address_t line, int offset, ref bit [1:0] phases);
+      string      where;
+      int         first;
+      int         fastest;
+      int         latency;
+      read_record read;
+
+      where = $sformatf("one home line in an update stream, offset %0d", offset);
+      issue_update(line, 1, 1'b0, 4'd0, 64'd1);
+      wait_quiet(where);
+      first = env.read_log.size();
+
+      env.agent.hold_home = 1'b1;
+      issue_read(line);
+      wait_reads(1);
+      for (int i = 0; i < 16; i++)
+        issue_update(line, 1, 1'b0, 4'd0, 64'd1);
+      cycles(6 + offset);
+      release_homes();
+      wait_quiet(where);
+
+      // Four cycles with free lanes, one more when an update takes the lane
+      // cycle after the preselect. Each lane group past the first waits for
+      // a free lane cycle of its own, two cycles apart in the stream.
+      read = logged_read(first, where);
+      if (read == null)
+        return;
+      fastest = 4 + 2 * (8 / lanes - 1);
+      latency = int'(read.response_cycle - read.home_cycle);
+      if (!read.responded)
+        env.fail($sformatf("%s: no response to the read (tag %0d)", where, read.tag));
+      else if (latency == fastest)
+        phases[0] = 1'b1;
+      else if (latency == fastest + 1)
+        phases[1] = 1'b1;
+      else
+        env.fail($sformatf("%s: answered %0d cycles after its home line, the merge schedule gives %0d or %0d",
+                           where, latency, fastest, fastest + 1));
+    endtask
+
     task test_counterexamples();
       bit [1:0] outcomes;
+      bit [1:0] phases;
 
       env.agent.home_delay_min = 2;
       env.agent.home_delay_max = 6;
@@ -2298,6 +2349,14 @@ package amo_tb_pkg;
         home_lines_around_updates(line_of(236, 1), offset, 1'b1);
         home_lines_around_updates(line_of(236, 1), offset, 1'b0);
       end
+
+      // Pipeline model: one merge in both phases of an update stream
+      phases = 2'b00;
+      for (int offset = 0; offset < 4; offset++)
+        home_line_in_update_stream(line_of(237, 1), offset, phases);
+      if (phases != 2'b11)
+        env.fail($sformatf("one home line in an update stream: free lane cycle seen %0d, lane cycle taken by an update seen %0d, each was to be seen",
+                           phases[0], phases[1]));
 
       conserve("counterexamples");
       check_registers("counterexamples, end");
