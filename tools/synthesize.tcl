@@ -2,13 +2,18 @@
 # synthesize.tcl  Runs synthesis on the sources of design.json
 # ----------------------------------------------------------------------
 # Usage: tclsh tools/synthesize.tcl THREADS OUTDIR, from the project root.
-# SYNTH_PARAMETERS in the environment overrides top parameters (LANES=4).
+# SYNTH_PARAMETERS in the environment overrides top parameters (LANES=4), and
+# DESIGN_FILE names another design file, such as the ECO's patched copy.
 # gatesyn's own Tcl loads no packages, so design.json is read here.
 
 package require json
 
 lassign $argv threads outdir
-set channel [open design.json]
+set design_file design.json
+if {[info exists env(DESIGN_FILE)]} {
+    set design_file $env(DESIGN_FILE)
+}
+set channel [open $design_file]
 set design [json::json2dict [read $channel]]
 close $channel
 
