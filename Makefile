@@ -116,22 +116,96 @@ build/%/amo.png: $(STAMPS)/picture.stamp build/%/amo.odb
 	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 \
 	    | tee build/$*/picture.log
 
-# Each corner's view comes from a session of its own.
+# Each database gets a folder of views. The ECO database comes from eco/eco.mk.
 VIEW_CORNERS := slow typical fast
-HANDOFF      := amo.gds amo.lef amo.v amo.spef
+VIEW_MODES   := func shift
+FROZEN_DB    ?= build/final
+FROZEN_VIEWS ?= build/views/frozen
+ECO_DB       ?= build/eco/final
+ECO_VIEWS    ?= build/views/eco
 
-views: $(foreach corner,$(VIEW_CORNERS),build/views/amo_$(corner).lib) $(addprefix build/views/,$(HANDOFF))
+views_in = $(addprefix $(1)/amo,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+               $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
-build/views/amo_views.sdc: $(FUNC_SDC)
+spef_inputs  = $(FLOW) flow/spef.tcl
+modes_inputs = $(foreach mode,$(VIEW_MODES),constraints/amo_$(mode).sdc)
+
+views: views-frozen views-eco
+
+# Functional constraints of the Liberty views, without set_driving_cell
+build/views/amo_views.sdc: $(STAMPS)/views.stamp
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
 
-build/views/amo_%.lib: $(STAMPS)/views.stamp build/final/amo.odb build/views/amo_views.sdc
-	VIEW_CORNER=$* FUNC_SDC=build/views/amo_views.sdc $(PNR_SCRIPT) flow/views.tcl 2>&1 | tee build/views/$*.log
+# $(call view_set,NAME,DATABASE,FOLDER)
+define view_set
+views-$(1): $$(call views_in,$(3))
 
-build/views/%: build/final/%
-	mkdir -p $(@D)
-	cp $< $@
+$(3)/amo.gds: $(2)/amo.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/amo.v: $(2)/amo.odb
+	mkdir -p $$(@D)
+	cp $(2)/amo.v $$@
+
+# The database's own abstract, or one written from it
+$(3)/amo.lef: $(STAMPS)/views.stamp $(2)/amo.odb
+	mkdir -p $$(@D)
+	if [ -f $(2)/amo.lef ]; then \
+	    cp $(2)/amo.lef $$@; \
+	else \
+	    VIEW=abstract VIEW_DATABASE=$(2) VIEW_FOLDER=$(3) $$(PNR_SCRIPT) flow/views.tcl 2>&1 | tee $(3)/abstract.log; \
+	fi
+
+$$(foreach corner,$$(VIEW_CORNERS),$(3)/amo_$$(corner).spef) &: $(STAMPS)/spef.stamp $(2)/amo.odb
+	mkdir -p $(3)
+	VIEW_CORNERS="$$(VIEW_CORNERS)" VIEW_DATABASE=$(2) VIEW_FOLDER=$(3) $$(PNR_SCRIPT) flow/spef.tcl 2>&1 | tee $(3)/spef.log
+
+$(3)/amo_%.lib: $(STAMPS)/views.stamp $(2)/amo.odb $(3)/amo_%.spef build/views/amo_views.sdc
+	VIEW=$$* VIEW_DATABASE=$(2) VIEW_FOLDER=$(3) FUNC_SDC=build/views/amo_views.sdc \
+	    $$(PNR_SCRIPT) flow/views.tcl 2>&1 | tee $(3)/lib_$$*.log
+
+# The committed mode SDCs as sign-off reads them, because write_sdc ties set_driving_cell to the slow library
+$(3)/amo_%.sdc: $(STAMPS)/modes.stamp
+	mkdir -p $$(@D)
+	cp constraints/amo_$$*.sdc $$@
+
+check-views-$(1): views-$(1)
+	scripts/check_views --def $(2)/amo.def --netlist $(2)/amo.v --lef $(3)/amo.lef \
+	    $$(foreach corner,$$(VIEW_CORNERS),--lib $(3)/amo_$$(corner).lib --spef $(3)/amo_$$(corner).spef) \
+	    $$(foreach mode,$$(VIEW_MODES),--sdc $(3)/amo_$$(mode).sdc) --corners "$$(VIEW_CORNERS)" \
+	    --same $(3)/amo.v=$(2)/amo.v --same $(3)/amo.gds=$(2)/amo.gds 2>&1 | tee $(3)/check_views.log
+endef
+
+$(eval $(call view_set,frozen,$(FROZEN_DB),$(FROZEN_VIEWS)))
+$(eval $(call view_set,eco,$(ECO_DB),$(ECO_VIEWS)))
+
+check-views: check-views-frozen check-views-eco
+
+# Each bad case must be refused with its message, so this target fails if the check passes one.
+define refuse_views
+	@echo "expecting failure: $(2)"
+	@mkdir -p build/views
+	@if scripts/check_views --def tests/cases/bad_views.def --netlist tests/cases/bad_views.v $(1) \
+	    > build/views/check-views-bad.log 2>&1; then \
+	    cat build/views/check-views-bad.log; echo "check_views passed a bad view"; exit 1; \
+	fi; \
+	cat build/views/check-views-bad.log; \
+	if grep -q "$(2)" build/views/check-views-bad.log; then \
+	    echo "check_views refused it as expected"; \
+	else \
+	    echo "check_views failed, but not with '$(2)'"; exit 1; \
+	fi
+endef
+
+check-views-bad:
+	$(call refuse_views,--lef tests/cases/bad_views_size.lef,differs from the DEF die)
+	$(call refuse_views,--lib tests/cases/bad_views_pin.lib,not in the netlist)
+	$(call refuse_views,--spef tests/cases/bad_views_line.spef,cannot parse)
+	$(call refuse_views,--sdc tests/cases/bad_views_port.sdc,not found)
+
+.PHONY: views-frozen views-eco check-views check-views-frozen check-views-eco check-views-bad
 
 # ----------------------------------------------------------------------
 # Floorplan, scan and clock checks
@@ -203,7 +277,7 @@ readme-picture: build/final/amo.png
 # The whole sign-off run of the routed block. It takes about 20 minutes.
 SIGNOFF_CORES ?= 8
 
-signoff-run: final views
+signoff-run: final views-frozen
 	signoff run signoff/amo.toml -j $(SIGNOFF_CORES)
 
 # Sign-off and the project's own checks, each of which must refuse its bad input
