@@ -2,8 +2,8 @@
 # equivalence.tcl  Proves a netlist of the amo block equal to its RTL
 # ----------------------------------------------------------------------
 # Usage: tclsh tools/equivalence.tcl THREADS HINTS NETLIST OUTDIR, from the
-# project root, with SYNTH_PARAMETERS as for synthesis. Exits 0 only when
-# the netlist is proved equal.
+# project root, with SYNTH_PARAMETERS and DESIGN_FILE as for synthesis.
+# Exits 0 only when the netlist is proved equal.
 
 package require json
 
@@ -12,7 +12,11 @@ set root [pwd]
 set netlist [file normalize $netlist]
 set hints [file normalize $hints]
 
-set channel [open design.json]
+set design_file design.json
+if {[info exists env(DESIGN_FILE)]} {
+    set design_file $env(DESIGN_FILE)
+}
+set channel [open $design_file]
 set design [json::json2dict [read $channel]]
 close $channel
 set files [lmap file [dict get $design files] { file join $root $file }]
