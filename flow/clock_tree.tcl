@@ -204,7 +204,9 @@ utl::teeFileEnd
 repair_timing -setup -setup_margin $setup_margin
 
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+report_hold_endpoints build/cts/hold_before.rpt $hold_report_limit
+repair_timing -hold -hold_missed_only -hold_margin $placed_hold_margin
+report_hold_endpoints build/cts/hold_after.rpt $hold_report_limit
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 detailed_placement

@@ -142,3 +142,32 @@ proc report_corners {stage} {
     report_tns -min -digits 1
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# Hold endpoints at the fast corner under a slack limit, by class, written before
+# and after each round of hold repair so that the rounds can be compared
+proc report_hold_endpoints {file limit} {
+    set block [ord::get_db_block]
+    set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max $limit]
+    set channel [open $file w]
+    puts $channel [format "%-8s %-10s %-20s %s" slack clock class endpoint]
+    foreach path $paths {
+        set endpoint [get_property $path endpoint]
+        set start [get_full_name [get_property $path startpoint]]
+        set pin [get_full_name $endpoint]
+        set inst [$block findInst [get_full_name [get_property $endpoint instance]]]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            set class macro_input
+        } elseif {[string first / $start] < 0} {
+            set class port_input
+        } elseif {[string match */SI $pin]} {
+            set class scan_shift
+        } else {
+            set class register
+        }
+        set clock [get_full_name [get_property $path endpoint_clock]]
+        puts $channel [format "%-8.2f %-10s %-20s %s" [get_property $path slack] $clock $class $pin]
+    }
+    close $channel
+    puts "[llength $paths] hold endpoints under $limit ps written to $file"
+}

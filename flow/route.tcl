@@ -146,7 +146,9 @@ global_route -start_incremental
 repair_limits
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+report_hold_endpoints build/route/hold_before.rpt $hold_report_limit
+repair_timing -hold -hold_missed_only -hold_margin $routed_hold_margin
+report_hold_endpoints build/route/hold_after.rpt $hold_report_limit
 detailed_placement
 global_route -end_incremental
 

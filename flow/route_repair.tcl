@@ -32,7 +32,9 @@ if {$setup_slack < 0 || $hold_slack < $routed_hold_floor} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    report_hold_endpoints build/repair/hold_before.rpt $hold_report_limit
+    repair_timing -hold -hold_missed_only -hold_margin $routed_hold_margin
+    report_hold_endpoints build/repair/hold_after.rpt $hold_report_limit
     detailed_placement
 
     set touched [dict create]

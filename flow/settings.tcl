@@ -140,12 +140,20 @@ set clock_tree_skew     40
 
 # Repair margins in ps, for the extraction to come
 set setup_margin        10
-set hold_margin         8
 
-# The routed layout gets a repair round when its hold slack falls under this, in
-# ps. The port budgets count from a register picked near the mean arrival, and
-# the pick moves by a few ps between the flow's sessions and sign-off's.
-set routed_hold_floor   5
+# Hold margins in ps, on top of the SDC's hold uncertainty. Each round repairs only
+# the endpoints under its margin. From the clock tree to the extracted routes, one
+# endpoint in twenty lost more than 6.6 ps, so the first round keeps 8 ps. The
+# extracted slack read up to 2.4 ps above sign-off's, so the routed rounds keep 3.
+set placed_hold_margin  8
+set routed_hold_margin  3
+
+# The routed layout gets a repair round when its extracted hold slack falls under
+# the routed margin.
+set routed_hold_floor   $routed_hold_margin
+
+# Hold endpoints under this slack, in ps, are listed before and after each round
+set hold_report_limit   20
 
 # ----------------------------------------------------------------------
 # Routing
