@@ -13,7 +13,9 @@ Insolation-AMO Design Review
 The Insolation-AMO Specification was checked before design work by working
 concrete cases through it and recomputing its budgets. Findings R1 to R13
 and M1 to M6 came from those cases, and C1 to C5 from reading the
-specification against the Insolation-AMO requirements. A finding is serious
+specification against the Insolation-AMO requirements. E1 to E5 came from
+the same check of the late change (Insolation-AMO Specification, section
+11), which is made as an ECO. A finding is serious
 when it gives wrong data, a hang or a missed limit, and minor otherwise.
 Each fix is now part of the Insolation-AMO Specification or the
 Insolation-AMO Interface. The status column gives the test or run that closed each row, or why it
@@ -113,13 +115,15 @@ The findings are listed below.
        bits. The late change has no flag to use.
      - serious
      - An update that meets a double error leaves word and check bits
-       unchanged. The late change adds a poison bit for each word to the
-       snapshot and eviction entries and the outbound and response
-       registers.
-     - ``test=ecc``, then the late change's poisoned-word test (delayed
-       home line, update then eviction, probe)
-     - open: the provisions stand and ``test=directed`` checks the poison
-       outputs low; the late change is not made yet
+       unchanged. The late change, an ECO, adds a poison bit for each word
+       to the snapshot entries, the preselect, merge result and response
+       registers, the eviction entries and the outbound register (64
+       flops). Its findings are E1 to E5.
+     - ``test=ecc``, and on the ECO sources ``test=poison`` and the
+       reference model of every run
+     - closed: ``test=ecc`` passes on the frozen and the ECO sources and
+       ``test=poison`` on the ECO sources; the frozen database keeps the
+       tie-offs, which ``test=directed`` checks low
    * - R9
      - Utilisation counted over the core less the macros gives a core of
        208 x 130 um, with the bands at 73% and near 90% after layout.
@@ -258,3 +262,79 @@ The findings are listed below.
        while it is low.
      - ``test=core_reset``
      - closed: ``test=core_reset`` passes
+   * - E1
+     - A read of A whose word 4 holds a double error, then a probe of A
+       while the READ_HOME waits. The agent takes the PROBE_ACK first and
+       answers with ``north_home_included`` high. The preselect poison was
+       loaded only for a partial line that is not included, so the
+       response carried the agent's merge of the raw word with poison
+       0x00.
+     - serious
+     - The preselect loads the entry's poison whenever the entry holds a
+       partial line, included or not, from a new race-controller output
+       (``presel_partial``). The agent leaves the poisoned word out of its
+       home copy (E4).
+     - ``test=poison`` (included after a probe, included with the
+       snapshot folded in)
+     - closed: ``test=poison`` passes, and the RTL as first planned fails
+       it with poison 0x00
+   * - E2
+     - No planned case needs the forward mask on the poison flag, so a
+       design without it passes. The planned read in the slot after an
+       allocation depends on slot timing that the Interface did not
+       define, and a read one slot later gives poison 0x01.
+     - minor
+     - Directed cases in which an operator change over a stored double
+       error is followed in the next slot by a read and by a probe. The
+       Insolation-AMO Interface, section 8.2, gives the port timing under
+       which an operation forwards and declares the outcome free outside
+       it.
+     - ``test=poison`` (read after allocation, forwarded over the error
+       with a read and with a probe)
+     - closed: ``test=poison`` passes, and a design without the mask fails
+       it with poison 0x01
+   * - E3
+     - The data bits of a poisoned word were free, so a design that still
+       merged the raw bits into the response (home word plus 1233 with
+       poison 0x10) passed every planned test, and the identity that
+       holds the lane's result had no effect that a test could see.
+     - minor
+     - The Insolation-AMO Interface, section 8.1, gives the data of a
+       poisoned word: the home word as it arrived on the south port and
+       the raw bits as read on the north port. The reference model and the
+       directed cases check them.
+     - ``test=poison`` (local read, updates to the word, eviction, probe),
+       reference model of every run
+     - closed: ``test=poison`` passes, and a design that merges the word
+       fails it and ``test=ecc``, ``test=upsets`` and ``test=directed``
+   * - E4
+     - B holds a double error in word 6, an update to it is dropped and
+       two set mates evict B with EVICT poison 0x40. The agent merged the
+       raw word into its home copy, and a later read of B returned it with
+       poison 0x00. The Interface gave the agent no rule for a poisoned
+       word.
+     - serious
+     - The agent does not merge a word that arrives poisoned and holds it
+       as poisoned on its own side (Insolation-AMO Interface, section 5).
+       The home line has no poison input, so a later home line carries
+       that word without its bit, which the Interface states as a known
+       limit. The agent model of the testbench follows the rule.
+     - ``test=poison`` (eviction, then a read that misses), conservation
+       check of every run
+     - closed for the block: ``test=poison`` passes; the limit at the
+       interface remains
+   * - E5
+     - The plan did not say where the change is kept. An edit of the RTL
+       in place fails the frozen testbench, which checks the poison
+       outputs low (``north_msg_poison`` 0x02 on the first PROBE_ACK of
+       line C in ``test=directed``), and make can no longer rebuild the
+       frozen database.
+     - minor
+     - The RTL and testbench changes are patches in ``eco/``, which
+       ``make eco-sources`` applies to copies in ``build/eco`` with a
+       design file of their own. The RTL and testbench of the frozen
+       design stay as they are, and the ECO's sign-off configuration names
+       the copies.
+     - sign-off design and bench checks of the frozen sources, and design,
+       bench, coverage and mutant checks of the ECO sources
+     - closed: both pass

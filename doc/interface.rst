@@ -75,8 +75,7 @@ Port                    Dir  Width  Meaning
 ``south_rsp_valid``     out  1      read response, one cycle, no back-pressure
 ``south_rsp_tag``       out  4      tag of the read
 ``south_rsp_line``      out  512    merged line
-``south_rsp_poison``    out  8      poison bit of each word, low until the
-                                    late change
+``south_rsp_poison``    out  8      poison bit of each word (section 8.1)
 ``south_link_up``       out  1      same value as ``north_link_up``
 ======================  ===  =====  ==========================================
 
@@ -97,8 +96,7 @@ Port                      Dir  Width  Meaning
 ``north_msg_op``          out  4      operator of the partial line
 ``north_msg_snap``        out  1      snapshot index of a READ_HOME
 ``north_msg_line``        out  512    partial line
-``north_msg_poison``      out  8      poison bit of each word, low until the
-                                      late change
+``north_msg_poison``      out  8      poison bit of each word (section 8.1)
 ``north_credit``          in   1      one credit returned in each cycle that it
                                       is high
 ``north_home_valid``      in   1      home line, one cycle, no back-pressure
@@ -322,7 +320,10 @@ The coherence agent:
   READ_HOME of the same line waits, and sets ``north_home_included`` when
   the home line includes the partial line of such a message,
 * holds a probe's valid and address stable until the transfer, and expects
-  one PROBE_ACK for each accepted probe.
+  one PROBE_ACK for each accepted probe,
+* with the ECO database, does not merge a word that arrives with its poison
+  bit set into its home copy, and holds that word as poisoned on its own
+  side (section 8.1).
 
 -------------------------------
 6  Where requests meet
@@ -394,7 +395,9 @@ the snapshot. It then contains all updates of the block to that line that
 were accepted before the read and none accepted after it. When it arrives
 with ``north_home_included`` high, the response is the home line unchanged.
 It then contains all updates accepted before the read, and also the later
-ones that the included partial line carried.
+ones that the included partial line carried. With the ECO database a word
+of the snapshot that was read with a double error is poisoned in both
+cases (section 8.1).
 
 6.8  Home lines in consecutive cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -503,10 +506,9 @@ Tag parity     any tag lookup        way never hits, is not      ``TAG_PARITY`` 
                                      lost
 =============  ====================  ==========================  ==============  ======
 
-After the late change, a word read with a double error sets its poison bit
-on the outgoing line (``north_msg_poison`` or ``south_rsp_poison``), and
-the data bits of a poisoned word are not checked. Before the change both
-poison outputs are low.
+The table gives the outcome in the frozen database. The late change, an
+ECO, poisons a word read with a double error instead of merging it
+(section 8.1).
 
 The data arm of ``INJECT`` acts on the next data word written in column
 ``word``, in either way and any set. Words written by an allocation count,
@@ -514,13 +516,83 @@ identity words included. After the check bits are computed, it flips bit 0
 (single) or bits 0 and 1 (double) of the word sent to the macro, and then
 clears. The flip reaches the macro only. An operation that forwards the word
 from the previous operation on the same set and way sees the unflipped word
-and no error. The error is found at the first later read of the word from
-the macro, unless an update rewrites the word first. An update that meets a
-double error writes nothing and leaves the arm set.
+and no error (section 8.2). The error is found at the first later read of
+the word from the macro, unless an update rewrites the word first. An
+update that meets a double error writes nothing and leaves the arm set.
 
 The tag arm flips the parity bit of the next tag written valid, which is an
 allocation, and then clears. The next operation on that set finds the
 parity error, and the allocated line and its first update are lost.
+
+8.1  Poisoned words
+~~~~~~~~~~~~~~~~~~~
+
+The frozen database ties both poison outputs low. The ECO database sets the
+poison bit of each word that it read from a data macro with a double error,
+on the line that carries the word out, and does not merge that word. Poison
+is not stored with the line, so every later read of the word from the macro
+poisons it again until an allocation rewrites it. The outcome of each case
+on the ports is given below.
+
+=============================================  ============================  ====================================
+Case                                           Frozen database               ECO database
+=============================================  ============================  ====================================
+double error in a word of EVICT or PROBE_ACK   raw bits as read from the     raw bits as read from the macro,
+with data                                      macro, poison bit low         poison bit high
+double error in a snapshot word,               home word combined with the   home word as it arrived, not
+``north_home_included`` low                    raw bits, poison bit low      combined, poison bit high
+double error in a snapshot word,               home word, poison bit low     home word, poison bit high
+``north_home_included`` high
+other words of those lines                     sections 4 and 6,             the same
+                                               poison bits low
+double error met by an update                  operand dropped, word and     the same
+                                               check bits unchanged
+single error                                   corrected word, poison low    the same
+word forwarded from the operation ahead        written word, poison low      the same
+(section 8.2)
+read that misses                               home line, poison low         the same
+PROBE_ACK without data, READ_HOME              zero line, poison low         the same
+cycle without ``south_rsp_valid`` or           poison outputs low            free, except after a core reset
+``north_msg_valid``
+core reset                                     poison outputs low            poison outputs low from edge R+1
+                                                                             until the next response or message
+word with its poison bit set, at the agent     does not occur                not merged into the home copy, held
+                                                                             as poisoned by the agent (section 5)
+later home line for such a word                home word with the merged     the agent's choice, merged by the
+                                               raw bits                      block as any home word
+=============================================  ============================  ====================================
+
+``ECC_UNCORR`` and ``ERR_STICKY`` bit 1 count each word read with a double
+error in both databases, and a poison bit adds no count.
+
+The home line has no poison input. A word that the block sent out poisoned
+and that the agent keeps poisoned is therefore returned by a later home line
+without its bit, and the block cannot mark it. The poison of such a word
+must reach the slice by a path outside the block. This is a known limit of
+the ECO database.
+
+8.2  Forwarded words
+~~~~~~~~~~~~~~~~~~~~
+
+An operation forwards a word when the operation ahead of it used the same
+set and way, wrote the word, and had its slot start two edges before its
+own. A slot starts with the tag lookup, and its start follows from the port
+timing by the rules below.
+
+* It starts one edge after the operation is accepted at the earliest, and
+  after the slot of every operation accepted before it.
+* It starts two edges after the slot ahead at the earliest, and never three.
+* It starts later while it waits for an eviction-buffer entry or room in the
+  outbound FIFO. Such a wait can occur only after the block has used every
+  credit that it was granted.
+
+From the time the block has used every credit until it has accepted no
+operation for twelve cycles and has sent every message of the operations
+accepted so far, whether an operation forwards is free. Forwarding changes
+only what the operation sees of an error injected by the write of the
+operation ahead. When it forwards, it takes the clean word, counts nothing
+and sets no poison bit. When it reads the macro, it counts the error and,
+with a double error in the ECO database, poisons the word.
 
 --------------
 9  Resets

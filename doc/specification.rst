@@ -20,8 +20,8 @@ A partial line goes home to the coherence agent when it is evicted or
 probed. A local read returns the home's reduced line merged with the local
 partial line.
 
-The block is one flat level in ASAP7 at 850 MHz. It contains about 46,000
-standard cells before scan and layout, about 55,000 after layout (planned),
+The block is one flat level in ASAP7 at 850 MHz. It contains 30,824
+standard cells after synthesis and 40,354 after layout (section 10.3),
 and 20 single-port SRAM macros of 256 x 64 bits. Requests and read
 responses use the south edge, the coherence agent the north edge, and the
 APB configuration port and the test ports the east edge. Ports, messages,
@@ -511,6 +511,12 @@ the full skew budget of 80 ps. The minimum delay outside the ports is
 zero. Each input path must therefore exceed the flop's hold time and 8 ps
 at the fast corner, which the port buffers provide.
 
+The block is one level with no hardened partition inside it, and it is
+synthesised, placed and routed flat. Sign-off times the whole block from
+its routed netlist and extracted parasitics, and a separate flat timing
+run across a hierarchy does not apply, because there are no partition
+timing views for it to check against the flat netlist.
+
 ------------------------------------------
 10  Power, threshold and cell budgets
 ------------------------------------------
@@ -531,55 +537,444 @@ SLVT, to keep the leakage low.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification allows SLVT cells to make up at most 32% of the cells,
-about 17,600 of the planned 55,000. SLVT is meant for the combine, the home
-merge and the forward multiplexer. Even if every cell of the eight lanes
-(13,000) were SLVT, the share would be 24%.
+about 12,900 of the 40,354 routed cells of run W2. SLVT is meant for the
+combine, the home merge and the forward multiplexer. Even if every routed
+cell of the eight lanes and their feed (10,458, section 10.3) were SLVT,
+the share would be 26%. The routed block has 0.3% (run W2).
 
 10.3  Cell budget
 ~~~~~~~~~~~~~~~~~
 
-The planned size for eight lanes, before scan and repair, is given below.
+The size of each unit is given below for eight lanes, planned beside
+measured. The measured figures come from the synthesised netlist of run S1
+of the frozen RTL (commit ``6bc1d29``), before scan and repair, and from
+the routed netlist of run W2. That synthesised netlist holds 30,824 cells,
+two fewer than the record of run S1. Both tables of this section are made
+by ``scripts/cell_budget`` from the synthesised, placed and routed
+netlists, and areas are the Liberty areas of the slow corner.
 
-=======================================================  =====  ======
-Unit                                                     Flops  Cells
-=======================================================  =====  ======
-Intake and probe buffer                                  250    1,500
-Tag lookup and replacement                               450    3,500
-Race controller, snapshots and home-line registers       2,500  8,000
-SEC-DED and write registers, eight columns               1,800  9,500
-Merge lanes, eight                                       1,100  13,000
-Eviction buffer, outbound FIFO and register              1,700  6,000
-South response and merge result registers                1,050  2,000
-APB, synchronisers, counters, gates                      350    2,500
-Total                                                    9,200  46,000
-=======================================================  =====  ======
+The netlist is flat. Synthesis keeps the instance names of the flops, the
+clock gates and the macros only, 8,434 of the 30,824 cells, and these are
+counted by instance-name prefix (``u_intake``, ``u_tag``, ``u_race``,
+``u_evict``, ``u_apb``, and the register names inside ``u_column`` and
+``u_column_north``). The other 22,390 cells are gates whose names lost
+their prefix. Each of them is counted with the unit of the nearest
+register, clock gate or macro input that it drives, and a gate that drives
+only output ports is counted with the register that drives it. The lanes
+hold no register, so their row takes the gates between the lane feed
+registers and the update and merge result registers, except the gate at
+each register's input. In the routed column, a cell that the layout added
+is counted with the unit that it drives.
 
-Layout adds about 10,000 cells for macro-input hold, port buffers,
-scan-shift hold, the clock tree and setup repair, and the block is planned
-near 55,000 cells. At 0.365 um2 for each scan flop (3,360 um2) and about
-0.08 um2 for each other cell (3,700 um2), the area is about 7,000 um2,
-the estimate used for the outline. The specification's planned size is
-100,000 cells, and sign-off accepts a synthesised netlist of up to 1.5
-times that, which leaves a wide margin.
+==================================================  =======  ========  =======  ========  ======  ======
+Unit                                                Planned  Measured  Planned  Measured  Area    Routed
+                                                    flops    flops     cells    cells     (um2)   cells
+==================================================  =======  ========  =======  ========  ======  ======
+Intake and probe buffer                             250      289       1,500    485       102     1,101
+Tag lookup and replacement                          450      279       3,500    1,292     190     1,508
+Race controller, snapshots and home-line registers  2,500    2,402     8,000    4,343     928     7,172
+SEC-DED and write registers, eight columns          1,800    1,680     9,500    8,472     1,210   10,722
+Merge lanes and lane feed, eight                    1,100    600       13,000   9,720     1,163   10,458
+Eviction buffer, outbound FIFO and register         1,700    1,800     6,000    3,164     659     5,030
+South response and merge result registers           1,050    1,024     2,000    2,638     422     3,461
+APB, synchronisers, counters, gates                 350      197       2,500    710       107     902
+Total                                               9,200    8,271     46,000   30,824    4,781   40,354
+==================================================  =======  ========  =======  ========  ======  ======
+
+The plan assumed about five cells for each flop, and the netlist has 3.7,
+because most registers load whole words and need one gate or none at
+their input. The rows that differ from the plan by more than about 25% are
+explained below.
+
+* Intake and probe buffer, 68% fewer cells. The entries load straight
+  from the ports, and the select between the two entries is counted with
+  the slot registers of the race controller that it feeds.
+* Tag lookup, 38% fewer flops and 63% fewer cells. The tag words are
+  compared as they leave the macros and only the outcome is registered, in
+  the slot stage of the race controller. The unit keeps the 256
+  not-recently-used bits and its initialisation and parity counters, and
+  its 1,012 gates cover the parity trees, the compare and the write decode
+  of the not-recently-used bits.
+* Race controller, 46% fewer cells. Of its 2,402 flops, 2,048 hold the
+  snapshot and home-line words, which load whole words from the forward
+  path or the pins with about one gate for each bit. The slot schedule and
+  the forwarding control are small.
+* Merge lanes, 45% fewer flops and 25% fewer cells. The lane feed
+  registers hold only the selects and the preselected snapshot word, 75
+  flops for each column. The stored word and the operand are not
+  registered again but selected from the corrected-word, write and
+  home-line registers. Each lane shares one adder between 32-bit and
+  64-bit operations, compares with two 32-bit comparators and one 32-bit
+  equality, and picks its result in one AND-OR level, so that a lane with
+  its feed selects comes to about 1,140 gates against about 1,490 planned.
+* Eviction buffer, 47% fewer cells. The outbound FIFO holds only message
+  headers (type, address, operator, snapshot flag and entry index, 50 bits
+  for each of its four entries), and the lines stay in the two eviction
+  entries. The outbound register then takes its line through one two-way
+  select for each bit.
+* South response and merge result registers, 32% more cells. Each of the
+  512 response bits leaves through an inverter, because the flop that
+  synthesis uses (DFFHQN) has only an inverted output, and each of the
+  1,024 flops has a gate at its input that applies the synchronous reset.
+* APB, synchronisers, counters and gates, 44% fewer flops and 72% fewer
+  cells. The error counters are 16 bits wide, a core register crosses to
+  the APB side in 16 bits, and the identification register is a constant.
+  The row holds only the 31 branch and macro clock gates at the top level,
+  and the 132 leaf gates are counted with their units.
+
+The routed netlist of run W2 holds 40,354 cells, 9,530 more than the
+synthesised one. The cells that the layout added and removed are given
+below by kind. Added cells are told apart by cell type and by the instance
+names that the layout flow gives them (``clkbuf_``, ``hold``, ``input``
+and ``output``, ``rebuffer`` and ``load_slew``, ``remap``). A synthesised
+cell that is missing from the placed netlist was replaced by the design
+repair at placement, and one that goes later by setup repair. The area
+is that of the added cells less the removed ones. Fill cells are not
+counted.
+
+=====================================  ======  =======  =====  ======
+Kind                                   Added   Removed  Net    Area
+                                                               (um2)
+=====================================  ======  =======  =====  ======
+Clock-tree buffers                     608     0        608    123
+Hold buffers                           4,506   0        4,506  355
+Port buffers                           1,836   0        1,836  137
+Slew, capacitance and fan-out buffers  2,719   204      2,515  211
+Setup repair, remapped gates           423     423      0      5
+Tie cells                              65      0        65     3
+Total                                  10,157  627      9,530  833
+=====================================  ======  =======  =====  ======
+
+The clock tree adds buffers only, and its 163 clock gates are those of
+the RTL. Hold repair uses BUFx2 and BUFx4 buffers and no delay cell. Of
+the hold buffers, 2,287 lie on paths to scan inputs, which matter in the
+shift mode, 881 on paths from input ports, 689 before macro inputs and 649
+on other paths. The slew, capacitance and fan-out buffers come from the
+design repair during and after global placement, which also replaced 204
+synthesised buffers and inverters. Setup repair remapped 423 gates and
+left the count unchanged. Scan insertion swaps 8,267 flops for scan
+flops of the same name, which adds 603 um2, and resizing adds about
+30 um2. The 4,750 tap cells (139 um2) are not in the netlist.
+
+The plan estimated about 7,000 um2 of cells after scan insertion, at
+0.365 um2 for each scan flop and about 0.08 um2 for each other cell, and
+the outline was first sized from that estimate. The synthesised netlist
+has 4,781 um2, of which 2,412 um2 is in flops. The routed netlist has
+6,249 um2, of which 3,015 um2 is in flops and 3,234 um2 in the other
+32,083 cells (about 0.10 um2 each), and the taps add 139 um2. With the
+macros (14,045 um2) this gives the 58.0% utilisation of the 35,252 um2
+core that sign-off reports for run W2.
+
+The specification's limit of 100,000 cells is its ceiling on cells, not a
+plan, and sign-off accepts a synthesised netlist of up to 1.5 times that,
+buffers and ties aside. The planned size of the block is now the measured
+one, 30,824 cells after synthesis and 40,354 after layout.
 
 --------------------
 11  Late change
 --------------------
 
-After sign-off, a word read with a double error will be poisoned on the
-outgoing line instead of merged. Until then ``south_rsp_poison`` and
-``north_msg_poison`` are tied low and listed as constant outputs. The
-change drives them from the double-error flags beside the data columns,
-which already exist because they feed the error counters, and holds the
-result of the flagged lane.
+After sign-off, a stored word that the block reads with a double error is
+sent poisoned on the outgoing line instead of merged. In the frozen database
+``south_rsp_poison`` and ``north_msg_poison`` are tied low and listed as
+constant outputs. The change drives them from the double-error flag
+(``double_error``) that each column registers after its decoder, beside the
+data macros, and that already feeds the error counters. It is made as an
+ECO on the signed-off database, with the outline, the pins and the macro
+placement unchanged and the same limits, and a poisoned-word test is added.
+The RTL changes in ``amo_column``, ``amo_column_north``, ``amo`` and, by one
+output, ``amo_race``. The outcome at the ports of both databases is given
+in the Insolation-AMO Interface, section 8.1.
 
-The change adds a poison bit for each word to each snapshot entry, each
-eviction entry, the outbound register and the response register, 48 flops
-in all, set when the word is read with a double error. The added flops are
-scan flops stitched into the chain of their column, and free space is
-kept beside each of these registers for them. The change is made as an ECO
-on the signed-off database, with the outline, the pins and the macro placement
-unchanged and the same limits, and a poisoned-word test is added.
+11.1  Poison registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every register in which a word of an outgoing line waits gains one poison
+bit for that word. The bit takes the clock gate of its word, so it loads
+exactly when the word loads and is reset with it, and no clock gate is
+added. The registers are listed below with their count over the eight
+columns, where ``e`` is the entry index.
+
+======================  ====================  =====  =====  ===================  ========================
+Register                Module                Width  Count  Clock gate           Poison bit
+======================  ====================  =====  =====  ===================  ========================
+``g_snapshot[e].word``  ``amo_column``        64     16     ``u_gate_snapshot``  ``g_snapshot[e].poison``
+``presel_word``         ``amo_column``        64     8      ``u_gate_presel``    ``presel_poison``
+``merge_word``          ``amo_column``        64     8      ``u_gate_merge``     ``merge_poison``
+``response_word``       ``amo_column``        64     8      ``u_gate_response``  ``response_poison``
+``g_evict[e].word``     ``amo_column_north``  64     16     ``u_gate_evict``     ``g_evict[e].poison``
+``outbound_word``       ``amo_column_north``  64     8      ``u_gate_outbound``  ``outbound_poison``
+Total                                                64
+======================  ====================  =====  =====  ===================  ========================
+
+The change adds 64 flops. The other registers that hold a word gain no bit,
+for the reasons below.
+
+====================  ====================  ==============================================
+Register              Module                Reason
+====================  ====================  ==============================================
+``corrected_word``,   ``amo_column``        source of the flag
+``double_error``
+``write_word``        ``amo_column``        holds only words written with fresh check bits
+``result_word``       ``amo_column``        a flagged word is neither written nor forwarded
+``g_home[e].word``    ``amo_column_north``  the home line has no poison input
+FIFO entries          ``amo_evict``         hold no line data
+====================  ====================  ==============================================
+
+11.2  Flag path
+~~~~~~~~~~~~~~~
+
+Each column forms the poison of the word that it passes on
+(``forward_poison``, beside ``forward_word``) as ``double_error`` masked by
+``forward_select``, and sends it to its north slice with the word. A word
+read from the macro with a double error is poisoned. A word with a single
+error is corrected and is not. A column that takes the write register of
+the slot ahead (section 2.3) passes poison 0, because that register holds
+only words written with fresh check bits. A column with a double error
+leaves the written mask and is never forwarded, and the decoder flag of a
+forwarded column belongs to the stale macro word and is masked, as it is
+for the counters. The flag is loaded only into entries of slots that read
+all eight columns (read hit, probe hit, eviction), so it is never left over
+from an earlier slot.
+
+The poison bits are loaded as given below.
+
+==================  =====================  ====================================================
+Register            Load enable            Poison loaded
+==================  =====================  ====================================================
+snapshot entry e    ``snapshot_load[e]``   column poison, edge 2k+3 of a read hit
+eviction entry e    ``evict_load[e]``      column poison, edge 2k+3 of an eviction or probe hit
+preselect           ``presel_load``        poison of the selected entry while the entry holds
+                                           a partial line, included or not, else 0
+merge result        ``merge_load``         preselect poison
+response            ``response_load``      merge result poison
+outbound            ``outbound_load``      poison of the message's eviction entry for EVICT and
+                                           PROBE_ACK with data, else 0
+==================  =====================  ====================================================
+
+The race controller gives the preselect one more signal for this,
+``presel_partial``, which is high while the selected entry holds a partial
+line. The existing ``presel_snapshot`` is also low for an included home
+line, and the preselect must keep the bit in that case (section 11.4). The
+snapshot entry of a read that missed keeps stale words and bits, which the
+preselect ignores because the entry holds no partial line.
+
+``south_rsp_poison[w]`` is the response poison bit of column w, and
+``north_msg_poison[w]`` the outbound poison bit, in place of the tie-offs.
+Like the line bits, they are meaningful only in a cycle in which
+``south_rsp_valid`` or ``north_msg_valid`` is high.
+
+11.3  Updates and the held result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An update that meets a double error behaves as before the change. Its
+column leaves the written mask, so the data word, its check field and the
+column's write register keep their contents. The operand is dropped, the
+data arm of ``INJECT`` stays set and ``ECC_UNCORR`` counts the word. The
+next update to the word reads the macro, finds the same double error and is
+dropped too. An update sets no poison bit, because its word does not leave
+the block. The lane result register (``result_word``) still loads the
+flagged column, but its word is neither written nor forwarded.
+
+For a read merge, the preselect register takes the identity of the
+snapshot's operator in place of a poisoned word, as it does for an entry
+without a partial line. The lane then combines nothing of the poisoned word
+and returns the home word in that column, and this is the held result. It
+reuses the identity path of the preselect and leaves the lanes, the merge
+result and the response data path unchanged. On the north port the decoder
+passes the raw bits of a poisoned word, as before the change. The data bits
+of a poisoned word are therefore defined on both ports, as the
+Insolation-AMO Interface, section 8.1, gives them, and the testbench checks
+them.
+
+11.4  Lines in flight
+~~~~~~~~~~~~~~~~~~~~~
+
+A poisoned word keeps its bit wherever its line waits, as given below.
+
+======================================  ==================================================
+Line                                    Outcome
+======================================  ==================================================
+read waiting for a delayed home line    The snapshot entry holds the bit for as long as
+                                        the read waits, and later updates, evictions and
+                                        probes of the line leave it unchanged. The
+                                        response carries the home word and the bit in each
+                                        poisoned column. With ``north_home_included`` low
+                                        the other columns are merged, and with it high
+                                        the home line is returned unchanged.
+eviction entry waiting for a credit     The entry holds the bit, and the EVICT carries it
+                                        when it leaves in FIFO order. The allocation that
+                                        evicted the line has already rewritten the word.
+probe response                          PROBE_ACK with data carries the bits of its
+                                        eviction entry. PROBE_ACK without data and
+                                        READ_HOME carry none.
+outbound register                       It loads only when a message leaves and never
+                                        stalls. It holds the word and the bit until the
+                                        next message.
+core reset                              Every poison bit is cleared with its word, and the
+                                        lines in flight are discarded as before.
+======================================  ==================================================
+
+An included home line keeps the bit because the bad word stays in the macro
+until an allocation rewrites it. The first EVICT or PROBE_ACK of the line
+after the READ_HOME, which is the message that makes the home line
+included, therefore carries the same word poisoned, and the agent leaves it
+out of its home copy (section 11.6). The block is then the only place that
+still knows the word in the returned line is bad. After a tag parity loss
+this is conservative, because the partial line was already lost and
+reported.
+
+11.5  End of poison
+~~~~~~~~~~~~~~~~~~~
+
+Poison is not stored with the line. A word with a double error keeps its bad
+bits and check field in the macros, and each read of it from the macro
+poisons it again, until one of the events below.
+
+======================================  ==================================================
+Event                                   Effect on the word
+======================================  ==================================================
+allocation of a line in the way, on a   The line that the way holds, if valid, leaves as
+miss or an operator change              EVICT with the bit set. All eight words and check
+                                        fields are rewritten in the same slot, and the
+                                        word is clean.
+update to the word, 32 or 64 bits       Dropped, and the word stays bad. The block has no
+                                        full-word write.
+update that forwards the word           The update combines the clean word of the write
+                                        register, and its write replaces the bad word.
+                                        This happens only when the error was injected by
+                                        the write of the slot ahead.
+probe hit                               The PROBE_ACK carries the bit and the line becomes
+                                        invalid. The word is not read again before an
+                                        allocation rewrites it.
+read                                    None.
+core reset                              Every poison bit is cleared. The tag
+                                        initialisation makes every line invalid, so no old
+                                        word is read before an allocation rewrites it.
+APB reset, counter or sticky bit clear  None.
+======================================  ==================================================
+
+11.6  Agent and home line
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The home line has no poison input, and the pins do not change. The agent
+must therefore not merge a word that arrives with its poison bit set into
+its home copy, and must hold that word as poisoned on its own side. What a
+later home line carries in that word is the agent's choice, and the block
+merges it like any other home word and cannot mark it. The rule and this
+known limit of the ECO are stated in the Insolation-AMO Interface, sections
+5 and 8.1. The agent model of the testbench follows the rule. Its
+end-to-end comparison leaves out every line that held a double error, and
+so every such word.
+
+Whether an operation forwards from the one ahead depends on the slot
+schedule. The Insolation-AMO Interface, section 8.2, gives the port timing
+under which it does and does not, and declares the outcome free otherwise.
+It matters only for an injected error written by the slot ahead, whose word
+the next operation sees clean when it forwards and poisoned when it reads
+the macro.
+
+11.7  What does not change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports and their widths, the pins, the outline, the macros and their
+placement stay as they are. The single-error path, the error counters, the
+sticky bits, ``INJECT`` and the APB register map are unchanged, and so are
+the slot schedule, forwarding, the merge schedule, the read-merge latency
+and the update rate. A tag parity loss sends no line and sets no poison bit.
+The clock gates and their enables are unchanged. ``ECC_UNCORR`` and
+``ERR_STICKY`` record each double error when the word is read from the
+macro, as before, and not again at the port.
+
+11.8  Sources of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen RTL in ``rtl/`` and the frozen testbench in ``tb/`` stay as they
+are, so that make rebuilds the frozen database and its sign-off still
+checks the poison outputs low. The change is kept as two patches, and
+``make eco-sources`` applies them to fresh copies of both folders. A patch
+that needs fuzz or leaves a reject stops the target. The files are listed
+below.
+
+===========================  ==============================================================
+File                         Content
+===========================  ==============================================================
+``eco/poison_rtl.patch``     RTL change of this section
+``eco/poison_tb.patch``      reference model and agent model following the ECO's rules,
+                             the tie-low checks removed, and the poisoned-word run
+                             (``tb/amo_poison_pkg.sv``)
+``eco/patch.mk``             target ``eco-sources``, redone only when an input changes
+``build/eco/rtl``,           patched copies
+``build/eco/tb``
+``build/eco/design.json``    design file of the copies, with the poisoned-word run added
+                             and the patched reference model
+===========================  ==============================================================
+
+The ECO's sign-off configuration names ``build/eco/design.json`` and drops
+only the constant-output allowance of the two poison ports.
+
+11.9  Poisoned-word test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every run on the ECO sources, the reference model expects the poison bit
+of each word that it reads with a double error, the raw bits of that word
+on the north port and the home word on the south port. The run
+``test=poison`` (seed 12) adds the directed cases below. Each bad word is
+made by arming ``INJECT`` for a double error in its column before the update
+that allocates the line, so an add of n to an untouched word stores n with
+bits 0 and 1 flipped. The agent answers reads with ``north_home_included``
+low unless the case says otherwise.
+
+========================  ==============================================  =====================================
+Case                      Sequence                                        Expected
+========================  ==============================================  =====================================
+local read                bad word 4 in line A (add 1234), add 5 to       response poison 0x10, word 4 the
+                          word 2, read A, two adds to word 0 and one to   home word, word 0 the home word,
+                          word 4 while the home line is held 30 cycles    word 2 home plus 5,
+                                                                          ``ECC_UNCORR`` 2
+updates to the word       two adds to A word 4 in consecutive slots, one  both dropped, response poison 0x10,
+                          to word 2, read A                               word 0 home plus 2, word 2 home
+                                                                          plus 6, ``ECC_UNCORR`` 5
+eviction                  two set mates evict A, then read A              EVICT poison 0x10, word 4 1233,
+                                                                          word 2 6, home word 4 not merged,
+                                                                          response poison 0 with the home line
+probe                     bad word 1 in C (add 40), add 3 to word 6,      PROBE_ACK poison 0x02, word 1 43,
+                          probe C, read C                                 response poison 0
+single error              single error in word 3 of S (add 9), read S,    poison 0, word 3 home plus 9 and 9,
+                          probe S                                         ``ECC_CORR`` 2
+every column              for each word w, bad word w in two lines, two   bit w on both responses and both
+                          reads and then two probes in consecutive slots  PROBE_ACKs, through entries 0 and 1
+read after allocation     add 7 to X word 1 with word 0 injected, read X  first response poison 0,
+                          in the next slot, read X again later            ``ECC_UNCORR`` 0, second poison 0x01
+forwarded over the error  bad word 0 in Y, operator change on Y (OR 1 to  EVICT poison 0x01, response poison 0
+                          word 1), read Y in the next slot                with word 1 home OR 1,
+                                                                          ``ECC_UNCORR`` 1
+forwarded, probe          as above with a probe in place of the read      PROBE_ACK poison 0 with words 0 and
+                                                                          1 at 0 and 1, ``ECC_UNCORR`` 1
+included after a probe    bad word 4 in D, read D, probe D while the      PROBE_ACK poison 0x10, response
+                          home line is held, agent answers with           poison 0x10 with the home line as
+                          included high                                   sent, home word 4 not merged
+included, folded          bad word 5 in E, read E, agent folds the        response poison 0x20 with the home
+                          snapshot without word 5, included high          line as sent
+core reset                poisoned response and PROBE_ACK, then a core    no response to the waiting read,
+                          reset while a poisoned read of F waits          both poison outputs low from the
+                                                                          reset until the next message
+========================  ==============================================  =====================================
+
+The read after allocation and the two forwarded cases start their second
+operation in the slot right after the first, as the Insolation-AMO
+Interface, section 8.2, defines it. They check that the flag of a forwarded
+column is masked.
+
+11.10  Layout
+~~~~~~~~~~~~~
+
+The added flops are scan flops (SDFH), each placed in free space beside the
+register that it extends, on the clock net of that register's gate, and
+stitched into the chain that already passes that register. With about 50
+small gates they are planned to add about 27 um2 to the 35,252 um2 core.
+The outline, the pins and the macro placement are unchanged, and the
+tie-offs of the poison ports are removed.
 
 --------------------------------------
 12  Message and pipeline models
@@ -610,8 +1005,12 @@ The pipeline model follows the slot schedule of section 2.2 cycle by
 cycle, with the tag and data tables of one set, the forwarding of
 section 2.3 with probe and read slots between updates, the double-error
 removal from the written mask, and the snapshot and home-line registers.
-It includes only the stalls and bypasses that this specification states,
-and checks the data that each update, read and probe leaves or returns.
+The read merge follows the merge schedule of the race controller edge by
+edge, from the home-line register through the preselect, the combine and
+the merge result register to the response register (section 12.3.5). The
+model includes only the stalls and bypasses that this specification
+states, and checks the data that each update, read and probe leaves or
+returns.
 
 12.3  Model-checking results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -671,12 +1070,12 @@ the tag table with each line's operator, the not-recently-used bit, every data
 word with its error state, the two slots in flight with their stage registers,
 the column write registers, the forward record of the slot ahead (way and
 written-column mask), the two snapshot entries with their home-line registers,
-the snapshot preselect register and the merge result register. A slot can start
-at every even edge with any update, read or probe, or stay idle. Idle slots
-stand for every stall that the eviction buffer or the FIFO can cause. One error
-can be injected per run, into any word as it is written. Words that were never
-written, or that belong to a line no longer resident, are held undefined, so
-any read of them is an error.
+the snapshot preselect register, the combine of the next cycle and the merge
+result register. A slot can start at every even edge with any update, read or
+probe, or stay idle. Idle slots stand for every stall that the eviction buffer
+or the FIFO can cause. One error can be injected per run, into any word as it is
+written. Words that were never written, or that belong to a line no longer
+resident, are held undefined, so any read of them is an error.
 
 The pipeline model checks the following properties:
 
@@ -691,7 +1090,27 @@ The pipeline model checks the following properties:
   words, or the home line alone when the snapshot holds no partial or the line
   is marked included.
 * Every response leaves within six cycles of its home line, counted as for
-  ``FIGURE read_merge_cycles``, and within four when only one merge is pending.
+  ``FIGURE read_merge_cycles``, and within five when only one merge is pending.
+
+The latency limits follow from the merge schedule. Updates hold at most every
+other lane cycle, so a combine waits at most one cycle. A lone merge takes four
+cycles, or five when an update holds the lane cycle after the preselect. The
+table below gives the worst case with two merges, counted in edges from the
+first home line. The second home line waits for the first combine to end and
+then for the next update, and its response comes six cycles after it.
+
+=====  ==========================  ==========================  ==============
+Edge   First home line             Second home line            Next cycle
+=====  ==========================  ==========================  ==============
+0      registered
+1      preselected                 registered                  update
+2                                                              first combine
+3      merge result                preselected                 update
+4      response register                                       second combine
+5      response sampled, 5 cycles  merge result
+6                                  response register
+7                                  response sampled, 6 cycles
+=====  ==========================  ==========================  ==============
 
 The complete pipeline model does not finish within five minutes, so it runs in
 two parts. The slot part runs every operation and injection, and releases a
@@ -702,7 +1121,8 @@ injects no error.
 12.3.3  Results
 """""""""""""""
 
-The runs that must pass gave the following results on four threads.
+The runs that must pass gave the following results in ``make model`` on four
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -716,27 +1136,27 @@ The runs that must pass gave the following results on four threads.
      - block 0 two updates, two reads and one core reset; block 1 two updates
        and one read; three credits
      - 13,066,480
-     - 110 s
+     - 117 s
      - no error
    * - ``messages_two_reads``
      - both blocks one update and two reads; block 0 one core reset
      - 4,825,451
-     - 41 s
+     - 45 s
      - no error
    * - ``pipeline_slots``
      - every operation, one injected error
      - 2,371,152
-     - 46 s
+     - 55 s
      - no error
    * - ``pipeline_merge``
      - reads of both lines, updates and probes of one line, two snapshot entries
-     - 2,686,018
-     - 55 s
+     - 5,023,522
+     - 110 s
      - no error
    * - ``pipeline_single_merge``
-     - as ``pipeline_merge`` with one snapshot entry and a limit of four cycles
-     - 73,152
-     - 1 s
+     - as ``pipeline_merge`` with one snapshot entry and a limit of five cycles
+     - 97,664
+     - 2 s
      - no error
 
 Each of the following runs changes one rule and must fail with the error shown.
@@ -768,6 +1188,9 @@ They keep the checks able to find these faults.
      - forwarded column was not written by the slot ahead
    * - ``pipeline_latency_five``
      - merge limit of five cycles
+     - read merge over its latency limit
+   * - ``pipeline_single_latency_four``
+     - one snapshot entry, merge limit of four cycles
      - read merge over its latency limit
 
 With four threads the verifier can report a different trace on each run. The
@@ -828,13 +1251,24 @@ Y must be dropped, and a probe of Y must return word 0 = 0x2 with ECC_UNCORR at 
 A design that keeps the column in the mask writes 6 with fresh check bits.
 
 **Two home lines around an update.** In the model, two reads of a line are
-outstanding behind a stream of updates. The home line for snapshot 1 arrives at
-an edge after which an update holds the lanes, and the home line for snapshot 0
-arrives in the next cycle. Snapshot 0 is merged first, and snapshot 1 answers
-six cycles after its home line. The test streams updates to L word 1, reads L
+outstanding behind a stream of updates. The home line for snapshot 0 is
+preselected at an edge after which an update holds the lanes, and the home line
+for snapshot 1 is registered at that edge. Snapshot 1 is preselected when the
+combine of snapshot 0 ends, waits for the next update, and answers six cycles
+after its home line. The test streams updates to L word 1, reads L
 twice, and returns the two home lines in consecutive cycles in both phases of
 the update stream. Both responses must be correct and within eight cycles. These
 merges met contention and are not counted in ``FIGURE read_merge_cycles``.
+
+**One home line in an update stream.** In the model with one snapshot entry and
+a limit of four cycles, the home line is registered one edge before an update's
+lane cycle. The snapshot word is preselected at the next edge, the combine waits
+for the update, and the response comes five cycles after the home line. The test
+reads L once and holds its home line, streams 16 updates to L word 1, and
+releases the home line at four consecutive offsets into the stream. Each
+response must be correct and come four or five cycles after its home line (six
+or seven with four lanes), and both latencies must be seen. In
+``test=counterexamples`` the four offsets gave 5, 4, 5 and 4 cycles.
 
 12.3.5  Decisions made for the models
 """""""""""""""""""""""""""""""""""""
@@ -872,18 +1306,16 @@ the agent model of the testbench and the reference model follow them.
   as it was meant to be written, so the slot behind it, which forwards the
   column, neither sees nor counts the error, and its write replaces the
   corrupted word. Only a later slot that reads the macro sees the error.
-* In the model the snapshot word is preselected at the edge before a lane cycle
-  that no update holds, for the lowest-numbered entry whose home line is
-  registered or arriving at that edge. An update holds the lanes in its lane
-  cycle even when a double error drops its operand. A snapshot entry is freed at
-  the edge at which the response register is loaded. With two merges pending the
-  worst case is six cycles. With one merge it is four, or three when no update
-  holds the lanes.
-* The RTL preselects as soon as an entry's home line is registered, without
-  waiting for a free lane cycle, so the first home line to arrive is merged
-  first. The model does not hold this schedule. The testbench covers it
-  (``test=counterexamples``, two home lines in consecutive cycles in both phases
-  of an update stream), where the responses took five and six cycles.
+* Home lines are merged in arrival order. A home line is registered, and its
+  entry marked pending, at the edge at which ``north_home_valid`` is sampled.
+  The snapshot word is preselected at the next edge, or at the edge that ends
+  the combine of the other entry while that entry holds the preselect register.
+  The preselect does not wait for free lanes, and one home line at most arrives
+  per cycle, so the two entries are never pending together. The lanes combine
+  in the first cycle after the preselect that no update holds. An update holds
+  the lanes in its lane cycle even when a double error drops its operand. The
+  merge result register is loaded at the end of the combine and the response
+  register at the next edge, where the snapshot entry is freed.
 * A write of slot k to a line that slot k+1 probed or replaced still reaches the
   macro. It is harmless, because those words are rewritten or never read again.
 
@@ -912,6 +1344,9 @@ The pipeline model does not cover the following:
   and AND zero. A single and a double error flip the same bit and differ only
   in the flags.
 * Four lanes, in which a merge takes two cycles.
+* A proof that the model's merge schedule is the RTL's. The schedule is written
+  from the RTL, and only the directed tests compare the two, by response and
+  latency.
 * The eviction buffer, the outbound FIFO, credits, the intake and the probe
   buffer. Their stalls appear as idle slots, and a home line can arrive at any
   edge after its snapshot is loaded.
