@@ -48,8 +48,15 @@ set_dont_touch [get_cells *.u_icg]
 # ----------------------------------------------------------------------
 # Build and reports
 # ----------------------------------------------------------------------
-synthesize -effort high -stages $outdir/stages
+# An ECO's synthesis builds the operators as the frozen run did, so that its
+# netlist differs from the frozen one only where the RTL does.
+set like_options {}
+if {[info exists ::env(SYNTH_LIKE)]} {
+    set like_options [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort high -stages $outdir/stages {*}$like_options
 write_netlist $outdir/amo.v
+report_choices > $outdir/choices.txt
 report_results > $outdir/results.txt
 report_cell_usage > $outdir/cell_usage.txt
 report_estimate > $outdir/estimate.txt
