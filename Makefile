@@ -17,7 +17,7 @@ STAMPS  := build/stamps
 FLOW    := flow/settings.tcl flow/common.tcl tools/tools.mk
 
 # Router hooks that the layout stages source; synthesis does not read them
-LAYOUT_HOOKS := tools/clock_tree.tcl
+LAYOUT_HOOKS := tools/clock_tree.tcl tools/eco_netlist.tcl
 
 .PHONY: synth outline floorplan pdn scan gplace stitch place cts route repair final gds views picture \
         check-floorplan check-floorplan-bad check-skew check-skew-bad
@@ -259,10 +259,16 @@ function-checks:
 	    --out build/signoff/function
 
 # Continuous integration: every step runs, and the summary line counts them
-ci:
-	scripts/ci function-checks place equivalence early check-floorplan check-floorplan-bad
+# RTL checks of the ECO's patched copy, with its poisoned-word run
+eco-function-checks: eco-sources
+	signoff run signoff/amo_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/eco_function
 
-.PHONY: equivalence equivalence-final early function-checks ci
+ci:
+	scripts/ci function-checks eco-function-checks bench-four-lanes place equivalence early \
+	    check-floorplan check-floorplan-bad check-views-bad
+
+.PHONY: equivalence equivalence-final early function-checks eco-function-checks ci
 
 # Small picture of the routed layout for the README, generated from the flow's picture
 readme-picture: build/final/amo.png
@@ -281,12 +287,28 @@ signoff-run: final views-frozen
 	signoff run signoff/amo.toml -j $(SIGNOFF_CORES)
 
 # Sign-off and the project's own checks, each of which must refuse its bad input
+# The ECO's sign-off, and the own checks on its layout and patched bench
+eco-signoff-run: eco views-eco
+	signoff run signoff/amo_eco.toml -j $(SIGNOFF_CORES)
+
+ECO_CHECKS := FINAL_LAYOUT=build/eco/final SYNTH_NETLIST=build/eco/synth/amo.v CHECKS=build/checks_eco \
+              MACRO_MODELS="build/eco/tb/amo_fault_pkg.sv tb/models/fakeram_256x64.v"
+
+eco-own-checks: eco
+	DESIGN_FILE=build/eco/design.json $(MAKE) own-checks $(ECO_CHECKS)
+
+eco-check-skew: eco
+	SKEW_STAGE=eco/repair $(PNR_SCRIPT) scripts/clock_skew.tcl 2>&1 | tee build/eco/repair/clock_skew.log
+
+# Both databases: sign-off, equivalence, views and the own checks, each of which
+# must refuse its bad input
 signoff:
 	scripts/ci signoff-run own-checks check-skew check-skew-bad check-floorplan \
 	    check-floorplan-bad scan-sim-bad reset-x-bad slvt-share-bad bench-figures-bad \
-	    power-ratio-bad
+	    power-ratio-bad equivalence-final check-views-frozen check-views-bad \
+	    eco-signoff-run eco-own-checks eco-check-skew eco-equivalence check-views-eco eco-changes
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run eco-signoff-run eco-own-checks eco-check-skew
 
 # ----------------------------------------------------------------------
 # Protocol models and own checks
@@ -294,3 +316,5 @@ signoff:
 
 include model/model.mk
 include scripts/checks.mk
+include tb/tb.mk
+include eco/eco.mk

@@ -18,7 +18,8 @@ def fail(script, message):
 
 
 def design():
-    with open("design.json") as text:
+    """The design file, or the one that DESIGN_FILE names, such as the ECO's."""
+    with open(os.environ.get("DESIGN_FILE", "design.json")) as text:
         return json.load(text)
 
 
@@ -28,7 +29,7 @@ def bench_plusargs(test):
     for entry in config["bench"]["plusargs"]:
         if f"+test={test}" in entry.split():
             return entry.split() + [f"+period_ns={config['clocks'][0]['period_ns']}"]
-    raise KeyError(f"design.json has no bench run +test={test}")
+    raise KeyError(f"the design file has no bench run +test={test}")
 
 
 def simulator():
