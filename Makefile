@@ -17,7 +17,7 @@ STAMPS  := build/stamps
 FLOW    := flow/settings.tcl flow/common.tcl tools/tools.mk
 
 # Router hooks that the layout stages source; synthesis does not read them
-LAYOUT_HOOKS := tools/clock_tree.tcl tools/eco_netlist.tcl
+LAYOUT_HOOKS := tools/clock_tree.tcl tools/hold_repair.tcl tools/eco_netlist.tcl tools/eco_setup_repair.tcl
 
 .PHONY: synth outline floorplan pdn scan gplace stitch place cts route repair final gds views picture \
         check-floorplan check-floorplan-bad check-skew check-skew-bad
@@ -36,9 +36,9 @@ scan_inputs      = $(FLOW) flow/scan_swap.tcl
 gplace_inputs    = $(FLOW) flow/global_place.tcl $(FUNC_SDC)
 stitch_inputs    = $(FLOW) flow/scan_stitch.tcl $(FUNC_SDC)
 place_inputs     = $(FLOW) flow/detail_place.tcl $(FUNC_SDC)
-cts_inputs       = $(FLOW) flow/clock_tree.tcl tools/clock_tree.tcl $(FUNC_SDC)
-route_inputs     = $(FLOW) flow/route.tcl $(FUNC_SDC)
-repair_inputs    = $(FLOW) flow/route_repair.tcl $(FUNC_SDC)
+cts_inputs       = $(FLOW) flow/clock_tree.tcl tools/clock_tree.tcl tools/hold_repair.tcl $(FUNC_SDC)
+route_inputs     = $(FLOW) flow/route.tcl tools/hold_repair.tcl $(FUNC_SDC)
+repair_inputs    = $(FLOW) flow/route_repair.tcl tools/hold_repair.tcl $(FUNC_SDC)
 final_inputs     = $(FLOW) flow/final.tcl
 gds_inputs       = flow/gds.py
 views_inputs     = $(FLOW) flow/views.tcl $(FUNC_SDC)
@@ -282,14 +282,15 @@ readme-picture: build/final/amo.png
 
 # The whole sign-off run of the routed block. It takes about 20 minutes.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff-run: final views-frozen
-	signoff run signoff/amo.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/amo.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Sign-off and the project's own checks, each of which must refuse its bad input
 # The ECO's sign-off, and the own checks on its layout and patched bench
 eco-signoff-run: eco views-eco
-	signoff run signoff/amo_eco.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/amo_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 ECO_CHECKS := FINAL_LAYOUT=build/eco/final SYNTH_NETLIST=build/eco/synth/amo.v CHECKS=build/checks_eco \
               MACRO_MODELS="build/eco/tb/amo_fault_pkg.sv tb/models/fakeram_256x64.v"

@@ -15,9 +15,9 @@ include eco/patch.mk
 eco_synth_inputs  = $(ECO)/design.json $(sort $(wildcard $(ECO)/rtl/*.sv)) $(filter-out $(LAYOUT_HOOKS),$(wildcard constraints/*.sdc tools/*.tcl)) tools/tools.mk
 eco_chains_inputs = $(FLOW) flow/eco_chains.tcl
 eco_scan_inputs   = scripts/eco_scan_netlist
-eco_place_inputs  = $(ECO_FLOW) flow/eco_place.tcl tools/eco_netlist.tcl $(FUNC_SDC)
+eco_place_inputs  = $(ECO_FLOW) flow/eco_place.tcl tools/eco_netlist.tcl tools/eco_setup_repair.tcl $(FUNC_SDC)
 eco_route_inputs  = $(ECO_FLOW) flow/eco_route.tcl $(FUNC_SDC)
-eco_repair_inputs = $(ECO_FLOW) flow/eco_repair.tcl $(FUNC_SDC)
+eco_repair_inputs = $(ECO_FLOW) flow/eco_repair.tcl tools/eco_setup_repair.tcl tools/hold_repair.tcl $(FUNC_SDC)
 eco_final_inputs  = $(ECO_FLOW) flow/eco_final.tcl
 
 $(STAMPS)/eco_synth.stamp: $(ECO)/design.json

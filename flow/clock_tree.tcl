@@ -205,7 +205,8 @@ repair_timing -setup -setup_margin $setup_margin
 
 set cells_before [llength [$block getInsts]]
 report_hold_endpoints build/cts/hold_before.rpt $hold_report_limit
-repair_timing -hold -hold_missed_only -hold_margin $placed_hold_margin
+set hold_round_margin $placed_hold_margin
+source tools/hold_repair.tcl
 report_hold_endpoints build/cts/hold_after.rpt $hold_report_limit
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 

@@ -85,7 +85,8 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 repair_limits
 estimate_parasitics -placement
-repair_timing -setup -skip_cell_moves -setup_margin $setup_margin
+set eco_routed 0
+source tools/eco_setup_repair.tcl
 place_new_cells
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0

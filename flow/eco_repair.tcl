@@ -33,9 +33,12 @@ if {$setup_slack < 0 || $hold_slack < $routed_hold_floor} {
     set fill [fill_record]
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -sequence {vt_swap buffer} -skip_cell_moves -match_cell_footprint -setup_margin $setup_margin
+    set eco_routed 1
+    source tools/eco_setup_repair.tcl
     report_hold_endpoints build/eco/repair/hold_before.rpt $hold_report_limit
-    repair_timing -hold -skip_cell_moves -match_cell_footprint -hold_missed_only -hold_margin $routed_hold_margin
+    set hold_round_margin $routed_hold_margin
+    set hold_round_options {-skip_cell_moves -match_cell_footprint}
+    source tools/hold_repair.tcl
     report_hold_endpoints build/eco/repair/hold_after.rpt $hold_report_limit
 
     # Cells that stand already are locked, so that only the repair's new cells move

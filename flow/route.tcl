@@ -147,7 +147,8 @@ repair_limits
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 report_hold_endpoints build/route/hold_before.rpt $hold_report_limit
-repair_timing -hold -hold_missed_only -hold_margin $routed_hold_margin
+set hold_round_margin $routed_hold_margin
+source tools/hold_repair.tcl
 report_hold_endpoints build/route/hold_after.rpt $hold_report_limit
 detailed_placement
 global_route -end_incremental

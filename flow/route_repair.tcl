@@ -33,7 +33,8 @@ if {$setup_slack < 0 || $hold_slack < $routed_hold_floor} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
     report_hold_endpoints build/repair/hold_before.rpt $hold_report_limit
-    repair_timing -hold -hold_missed_only -hold_margin $routed_hold_margin
+    set hold_round_margin $routed_hold_margin
+    source tools/hold_repair.tcl
     report_hold_endpoints build/repair/hold_after.rpt $hold_report_limit
     detailed_placement
 
