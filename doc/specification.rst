@@ -60,10 +60,10 @@ also legal. With four lanes, lane j serves words 2j and 2j+1 and a line
 merge takes two cycles. The value nearest the planned size at the first
 synthesis is kept.
 
-No synthesis, layout or simulation has been run yet. The figures in this
-document are planned or derived from planned figures, and the figures that
-rest on the typical-only SRAM model are marked as estimates. Each will be
-replaced by the figure of the run that measures it.
+The figures in this document were planned before the first synthesis.
+Where a run has since measured one, the measured figure is given with the
+run that made it (``runs/``), and the figures that rest on the
+typical-only SRAM model are marked as estimates.
 
 ---------------
 2  Operation
@@ -132,8 +132,9 @@ columns of slot k, and compares them with the set and way of slot k+1 once
 its tag lookup is done. Each column in the mask takes the word and check
 field of slot k from the column's write register in place of the macro
 output, ahead of the lane, the snapshot entry and the eviction buffer.
-Forwarded columns are not decoded, and their error flags are masked so that
-they are not counted. An allocation writes all eight columns, so the
+The decoder of a forwarded column still decodes the macro word, which the
+column does not use, so its error flags are masked and are neither counted
+nor taken as poison. An allocation writes all eight columns, so the
 unwritten words of an allocated line are forwarded as identity.
 
 A column in which slot k met a double error is not written and is removed
@@ -972,9 +973,10 @@ column is masked.
 The added flops are scan flops (SDFH), each placed in free space beside the
 register that it extends, on the clock net of that register's gate, and
 stitched into the chain that already passes that register. With about 50
-small gates they are planned to add about 27 um2 to the 35,252 um2 core.
-The outline, the pins and the macro placement are unchanged, and the
-tie-offs of the poison ports are removed.
+small gates they were planned to add about 27 um2 to the 35,252 um2 core.
+The ECO added 409 cells and removed 84, 48.6 um2 of cell area in all
+(run E1, ``eco/changes.txt``). The outline, the pins and the macro
+placement are unchanged, and the tie-offs of the poison ports are removed.
 
 --------------------------------------
 12  Message and pipeline models

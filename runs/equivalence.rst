@@ -10,10 +10,11 @@ Run Q1: compare points that sign-off does not prove
 ==========
 
 Sign-off's ``rtl`` check compares the final netlist with the RTL register
-by register. In runs W2 and W3 it passed, but rested 742 of its 27,475
-compare points on 64 random runs of 20,000 cycles instead of a proof
-(``points.txt`` in the check's folder). Every one of them is the output
-of a parity tree.
+by register. In run W2 it passed, but rested 742 of its 27,475 compare
+points on 64 random runs of 20,000 cycles instead of a proof
+(``points.txt`` in the check's folder), and 744 in run W3. The ECO's
+netlist (run E1) leaves 714 of 27,667. Every one of them is the output of
+a parity tree. Those of W2 are the following.
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +103,8 @@ The equivalence checker of the project proves the scan-stitched placed
 netlist equal to the RTL in CI (``make equivalence``), and the routed
 netlist of each database in ``make signoff`` (``make equivalence-final``
 and ``make eco-equivalence``), with the synthesis stages as hints. It
-passes only with a full proof, so these 742 points are proved there, for
-the frozen and the ECO netlist. Sign-off's ``rtl`` check itself stays as
+passes only with a full proof, so these points are proved there, for the
+frozen and the ECO netlist. Sign-off's ``rtl`` check itself stays as
 it is, with its note.
 
 The same parity trees are why a first trial of the ECO flow, whose

@@ -101,3 +101,48 @@ named in the last column.
      - 0
      - 20,293
      - First whole sign-off
+   * - H1
+     - routed, hold rounds by class
+     - +19.0 (flow)
+     - 0
+     - +3.0 (flow)
+     - 0
+     - 0
+     - 20,208
+     - Hold repair rounds by endpoint class
+   * - Q1
+     - ``rtl`` check alone, four synthesis variants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Compare points that sign-off does not prove
+   * - W3
+     - whole sign-off (FAIL: record)
+     - +41.3
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 20,025
+     - Hold repair rounds by endpoint class
+   * - E1
+     - ECO, whole sign-off (FAIL: record)
+     - +31.8
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 20,073
+     - The poisoned-word ECO
+   * - C1
+     - clean checkout, both databases (PASS, PASS)
+     - +41.3, +31.8
+     - 0
+     - +1.0, +1.5
+     - 0
+     - 0
+     - 20,025, 20,073
+     - Clean-checkout sign-off and release

@@ -5,16 +5,35 @@ amo,bench_read_merge_cycles,4
 amo,bench_update_interval_cycles,2
 amo,bench_workload_end_ns,5401.7
 amo,bench_workload_start_ns,697.7
-amo,cell_area_um2,6248.89
+amo,cell_area_um2,5979.9
 amo,core_area_um2,35251.5
 amo,die_area_um2,36089.7
 amo,excepted_endpoints,146
 amo,exceptions,26
-amo,hold_slack_ns,0.011061
+amo,hold_slack_ns,0.000966
 amo,max_delays_ns,16.764
 amo,period_ns,1.176
-amo,power_mw,51.6397
-amo,setup_slack_ns,0.070132
+amo,power_mw,51.4602
+amo,setup_slack_ns,0.041276
 amo,synth_cells,30824
 amo,timed_endpoints,38524
-amo,wire_length_um,439074
+amo,wire_length_um,428687
+amo-eco,bench_idle_end_ns,3897.6
+amo-eco,bench_idle_start_ns,369.6
+amo-eco,bench_read_merge_cycles,4
+amo-eco,bench_update_interval_cycles,2
+amo-eco,bench_workload_end_ns,5401.7
+amo-eco,bench_workload_start_ns,697.7
+amo-eco,cell_area_um2,6028.45
+amo-eco,core_area_um2,35251.5
+amo-eco,die_area_um2,36089.7
+amo-eco,excepted_endpoints,146
+amo-eco,exceptions,26
+amo-eco,hold_slack_ns,0.001549
+amo-eco,max_delays_ns,16.764
+amo-eco,period_ns,1.176
+amo-eco,power_mw,51.4963
+amo-eco,setup_slack_ns,0.031774
+amo-eco,synth_cells,31084
+amo-eco,timed_endpoints,38812
+amo-eco,wire_length_um,435526

@@ -1,0 +1,417 @@
+.. ----------------------------------------------------------------------
+.. integration.rst  Placing and connecting the amo block
+.. ----------------------------------------------------------------------
+
+================================
+Insolation-AMO Integration Notes
+================================
+
+------------
+1  Block
+------------
+
+Insolation-AMO (top module ``amo``) is the update-only line cache and merge
+engine of one L2 slice, a flat ASAP7 block with 20 SRAM macros
+(``fakeram_256x64``), clocked by ``core_clk`` at 850 MHz and ``apb_pclk`` at
+200 MHz. It comes as two databases with one outline, pin map and power
+grid. The frozen database is the signed-off design, built by ``make final``
+in ``build/final/``, with the poison outputs tied low. The ECO database is
+built from it by ``make eco`` in ``build/eco/final/`` and drives the poison
+outputs (section 10). Coordinates are in um from the lower left corner of
+the die, the block's origin.
+
+Unless a figure names another source, it comes from run C1, the
+``make signoff`` of a fresh clone of commit ``32e9841``, which gave SIGNOFF
+PASS for both databases (``build/signoff/amo/report.json`` and
+``build/signoff/amo-eco/report.json``). Its layouts are the same, byte for
+byte, as those of runs W3 and E1.
+
+----------------------
+2  Outline and pins
+----------------------
+
+2.1  Outline
+~~~~~~~~~~~~
+
+The outline was fixed at RTL freeze (Insolation-AMO Specification, section
+5.1). The die is 239.544 x 150.660 um (36,089.7 um2) and the core runs from
+(1.080, 1.080) to (238.464, 149.580) (35,251.5 um2), in 550 rows of 4,396
+sites of 0.054 x 0.270 um. The macro rows lie at y 8.64 to 50.64 (way 1)
+and y 95.04 to 137.04 (way 0). Standard cells and macros fill 57.2% of the
+core.
+
+2.2  Pin map
+~~~~~~~~~~~~
+
+The pins are placed by ``flow/floorplan.tcl``. The counts below are taken
+from the ``PINS`` section of ``build/final/amo.def``. Every signal pin lies
+on the die edge, and the west edge has none.
+
+=====  ===  ===  ===  ===  =====  ==============================================
+Edge   M4   M5   M6   M7   Total  Port groups
+=====  ===  ===  ===  ===  =====  ==============================================
+North  0    570  0    561  1,131  ``north_`` (coherence agent)
+South  0    330  0    321  651    ``south_`` (L2 slice), ``core_clk``,
+                                  ``core_rst_n``
+East   52   0    51   0    103    ``apb_``, ``test_mode``, ``scan_en``,
+                                  ``scan_in``, ``scan_out``
+=====  ===  ===  ===  ===  =====  ==============================================
+
+The position of each port group along its edge is given below.
+
+=====  ==============================================  =====  ========================
+Edge   Ports                                           Pins   Position
+=====  ==============================================  =====  ========================
+North  ``north_home_line`` (M5), ``north_msg_line``    1,032  word w over column w,
+       (M7), ``north_msg_poison`` (M5)                        x 1.164 to 238.380
+North  other ``north_`` ports                          99     x 110.364 to 129.180
+South  ``south_rsp_line`` (M5 and M7 alternating),     520    word w over column w,
+       ``south_rsp_poison``                                   x 1.260 to 238.284
+South  other ``south_`` ports                          129    x 107.292 to 132.252
+South  ``core_clk`` (M5), ``core_rst_n`` (M7)          2      x 119.580, x 119.760
+East   ``apb_`` ports, ``test_mode``, ``scan_en``,     87     y 50.892 to 94.764
+       ``scan_in[8]``, ``scan_out[8]``
+East   ``scan_in[7:0]``, ``scan_out[7:0]``             16     section 7
+=====  ==============================================  =====  ========================
+
+Word w is line bits 64w+63 to 64w. A north column holds 129 pins in about
+23.7 um (0.368 um apart on each layer), a south column 65. The control pins
+stand at a 0.192 um pitch around the centre of the check and tag pair.
+Pin shapes are 0.024 x 0.084 um on M5, 0.032 x 0.070 um on M7,
+0.084 x 0.024 um on M4 and 0.070 x 0.032 um on M6.
+
+2.3  Layers, blockages and routing over the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7 and the clock trees on M4 to M7, and the
+428,687 um of routed wire lies on M2 to M7 only. M1 and M2 carry the supply
+rails, M5 to M7 supply straps beside signals, and M8 and M9 the supply mesh
+alone. M9 is the top supply layer. The DEF has no blockage statements, but
+the abstract (``amo.lef``) is written with its occupied layers bloated and
+obstructs M1 to M9 over the whole die. The top therefore routes no signal
+over the block and reaches each pin from outside the die edge on the pin's
+layer. Only the bump layer above M9 crosses the block, to land on the M9
+supply pins.
+
+------------------
+3  Power hookup
+------------------
+
+3.1  Grid
+~~~~~~~~~
+
+The grid is built by ``flow/pdn.tcl``. The straps of each rail, as the
+DEF's special nets hold them, are given below with the pitch of one rail.
+
+=======  ==========  ==========  ==========================================
+Layer    Width (um)  Pitch (um)  Placement
+=======  ==========  ==========  ==========================================
+M1, M2   0.018       0.54        rails on the row edges
+M5       0.120       5.4         over the core, at 2.16 over each macro
+M6       0.288       5.4         over the core
+M7       0.544       10.8        over the core
+M8       1.6         10.8        beside the macro rows
+M8       2.0         7.2         over the two macro rows
+M9       1.6         10.8        22 straps a rail, y 1.071 to 149.589
+=======  ==========  ==========  ==========================================
+
+The M9 straps are the ``VDD`` and ``VSS`` pins of the abstract. ``VSS`` straps
+are centred at x = 3.08 + 10.8k and ``VDD`` straps at x = 8.48 + 10.8k, for
+k = 0 to 21, 3.8 um apart from edge to edge.
+
+3.2  Bumps assumed by sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IR analysis of sign-off feeds the grid from bump pads of 16 um at a 50 um
+pitch for each rail, with the two rails 25 um apart along x on a grid
+centred on the die. Under each pad a source point stands every 4 um along
+each M9 strap of its rail. ``scripts/bump_sources`` lists them from the
+DEF, and they are the ``[power]`` sources of ``signoff/amo.toml``. The pads
+are given below.
+
+=====  ==========================================  =====================  ======
+Rail   Pad centres, x                              Pad centres, y         Points
+=====  ==========================================  =====================  ======
+VDD    7.272, 57.272, 107.272, 157.272, 207.272    25.33, 75.33, 125.33   84
+VSS    32.272, 82.272, 132.272, 182.272, 232.272   25.33, 75.33, 125.33   72
+=====  ==========================================  =====================  ======
+
+The chip's bumps must land on these straps near these 15 positions for each
+rail, because the measured drop holds only for them. Another bump grid over
+the block needs its own IR analysis at the top.
+
+3.3  IR budget
+~~~~~~~~~~~~~~
+
+The limit is 3% static drop on each rail (``ir_drop_pct`` in
+``signoff/amo.limits.toml``), 21 mV at the 0.70 V of the typical corner. The
+block is flat, so the whole limit is spent inside it, and the drop from the
+package to the pads is not part of it. The run measured 0.529% (3.70 mV) on
+``VDD``, worst at ``u_tag_way1.u_ram`` (135.148, 29.808), and 0.617%
+(4.32 mV) on ``VSS``, worst at ``clkbuf_leaf_0_core_clk`` (66.96, 96.12). The
+drop comes from the power of the sign-off workload, 51.5 mW, of which
+43.1 mW is in the macros. The drop is therefore an estimate (section 9).
+
+-----------------
+4  Clock entry
+-----------------
+
+``core_clk`` (1.176 ns) enters on the south edge at x 119.580 on M5 and
+``apb_pclk`` (5.0 ns, asynchronous) on the east edge at y 57.036 on M4. Both
+run at 10 ns in scan shift. ``core_clk`` runs from its pin to the middle of
+the block and then in a balanced trunk to ten branch gates, with the leaf
+clock gates below them (163 gates), built of LVT buffers only.
+
+The insertion delay from each clock pin is given below. Earliest, latest
+and skew come from ``make check-skew`` on the extracted routed database
+(``build/repair/clock_skew.rpt``), over every register and macro clock pin.
+The mean is the ``clock_arrival`` figure of sign-off at the registers.
+
+==========  ======  ========  ========  ========  ========
+Clock       Corner  Earliest  Latest    Mean      Skew
+                    (ps)      (ps)      (ps)      (ps)
+==========  ======  ========  ========  ========  ========
+core_clk    SS      254.3     275.6     268.0     21.3
+core_clk    FF      145.0     159.6     154.5     14.6
+apb_pclk    SS      56.8      58.1      57.1      1.4
+apb_pclk    FF      33.5      34.7      33.9      1.2
+==========  ======  ========  ========  ========  ========
+
+The port budgets of section 6 count from the mean arrival, not from the
+pin. The top must treat each clock pin as a sink with the mean as its
+insertion delay and balance its interface registers to the block's. The
+``core_clk`` mean falls by 114 ps from SS to FF, and what the top tree does
+not track becomes skew at the boundary, taken from the port budgets. The
+skew limit is 80 ps over all sinks (Insolation-AMO Specification, section
+7). Sign-off measured 21.0 ps over the registers, 11.5 ps from the port
+registers to their mean (limit 58.8 ps) and a clock-pin slew of 30.2 ps at
+TT (limit 60 ps).
+
+--------------------------------
+5  Resets and link-up outputs
+--------------------------------
+
+Each clock domain has its own active-low reset, ``core_rst_n`` on the south
+edge (x 119.760, M7) and ``apb_presetn`` on the east edge (y 74.896, M6).
+Each is asserted asynchronously and released through a synchroniser inside
+the block, so the top needs no synchronous release and no order between the
+two. A domain enters reset at the first rising clock edge after the
+assertion (edge R), resets its registers synchronously at each edge from
+R+1 on, and leaves reset three edges after the release (Insolation-AMO
+Interface, section 9). Each clock must therefore run while its reset is
+asserted.
+
+At power-up the top must do the following:
+
+1. Hold ``test_mode`` and ``scan_en`` low, as in all functional use.
+2. Assert both resets, run both clocks, and release the resets in either
+   order.
+3. Wait while the core side writes the tag macros invalid, 256 cycles of
+   ``core_clk``. ``south_req_ready``, ``north_probe_ready`` and both link-up
+   outputs stay low until then and rise together.
+4. Have the coherence agent grant its credits when ``north_link_up`` rises,
+   at least three and at most eight outstanding (Insolation-AMO
+   Specification, section 12.3.5). The block's credit count starts at zero.
+5. Access core registers over APB only once ``STATUS`` bit 0 reads 1. Before
+   that such an access ends with ``apb_pslverr`` and has no effect, while
+   ``ID`` and ``STATUS`` answer from the first cycle after the APB reset.
+
+The two link-up outputs carry the same value. Both are low from edge R+1 of
+a core reset to the end of the tag initialisation, and the duty of each
+neighbour is given below.
+
+=================  =====  ==================================================================
+Output             Edge   Duty of the neighbour
+=================  =====  ==================================================================
+``north_link_up``  north  While low, send no probe, credit or home line, drop the home lines
+                          owed to the block and take its outstanding probes as answered
+                          without data. Grant the credits again when it rises.
+``south_link_up``  south  While low, cancel the outstanding reads and expect no response for
+                          them. Issue them again only after it rises.
+=================  =====  ==================================================================
+
+A core reset alone discards the partial lines, snapshots, queued messages
+and credits, and the updates held in the block are lost with them. A core
+register access in progress ends with ``apb_pslverr``. An APB reset alone
+leaves the core side and its south and north interfaces running, and an
+abandoned write to a core register takes effect whole or not at all.
+
+-------------------
+6  Port budgets
+-------------------
+
+The delays outside the block are set in the SDC of each mode and held by
+sign-off to ``[[timing.port]]`` in ``signoff/amo.limits.toml``. They count
+from the mean clock arrival at the block's registers, the constraints
+taking as reference the register nearest that mean at each corner. The
+budgets are given below, with the time left inside after the 35 ps setup
+uncertainty.
+
+=====================================  ========  ======  ===========  ===========  ======
+Ports                                  Clock     Period  Outside,     Outside,     Inside
+                                                 (ps)    max (ps)     min (ps)     (ps)
+=====================================  ========  ======  ===========  ===========  ======
+``south_*``                            core_clk  1,176   470          0            671
+``north_*``                            core_clk  1,176   650          0            491
+``scan_in[7:0]``, ``scan_out[7:0]``    core_clk  1,176   353 (30%)    0            788
+``apb_*``                              apb_pclk  5,000   2,500        0            2,465
+``scan_in[8]``, ``scan_out[8]``        apb_pclk  5,000   1,500 (30%)  0            3,465
+every port, shift mode                 both      10,000  3,000 (30%)  0            6,965
+=====================================  ========  ======  ===========  ===========  ======
+
+Every input, the clock pins included, is driven by a ``BUFx4_ASAP7_75t_L``
+and every output drives 10 fF. Drivers at the top must be at least as
+strong, and loads no heavier. In the functional mode each reset pin has
+instead a maximum delay of one period of its clock (1,176 ps and 5,000 ps),
+with hold not checked.
+
+Against these budgets the run measured a setup slack of +41.3 ps in the
+functional mode and +397.6 ps in the shift mode at SS, and a hold slack of
++1.0 ps at FF in both modes. The worst hold path starts at
+``south_req_operand[18]`` with the outside delay at its minimum of zero. The
+launch clock at the top must therefore not lead the mean arrival in the
+block by more than the minimum delay from the launching register to the pin.
+
+-----------
+7  Scan
+-----------
+
+Every flop except the two stages of each reset synchroniser is an SDFH scan
+flop. The core domain has eight chains and the APB domain one, and no chain
+crosses a domain. ``scan_in[c]`` starts chain c and ``scan_out[c]`` ends it.
+The chains of the frozen database are given below, with the lengths of
+``build/stitch/stitch.log`` and the polarity found by the scan shift check
+(``build/checks/scan_shift/scan_shift.log``).
+
+=====  ========  ======  ========  ==========================
+Chain  Clock     Flops   Output    Pins on the east edge, y
+=====  ========  ======  ========  ==========================
+0      core_clk  1,023   inverted  in 146.192, out 139.356
+1      core_clk  1,022   true      in 132.560, out 125.724
+2      core_clk  1,022   true      in 118.928, out 112.092
+3      core_clk  1,022   true      in 105.296, out 98.460
+4      core_clk  1,023   inverted  in 47.568, out 41.340
+5      core_clk  1,022   true      in 35.152, out 28.956
+6      core_clk  1,022   true      in 22.736, out 16.572
+7      core_clk  1,022   true      in 10.384, out 4.188
+8      apb_pclk  89      inverted  in 93.756, out 94.288
+=====  ========  ======  ========  ==========================
+
+SDFH has only an inverted output, so a chain of odd length delivers its
+pattern inverted, and the tester must follow the polarity of the database
+under test. The ECO stitches each of its 64 poison flops just ahead of a
+frozen flop of the register that it extends, which lengthens some chains
+and turns those that gain an odd number. The chains of the ECO database,
+from its scan shift check (``build/checks_eco/scan_shift/scan_shift.log``),
+are given below.
+
+=====  ========  ======  ========
+Chain  Clock     Flops   Output
+=====  ========  ======  ========
+0      core_clk  1,032   true
+1      core_clk  1,035   inverted
+2      core_clk  1,024   true
+3      core_clk  1,022   true
+4      core_clk  1,025   inverted
+5      core_clk  1,045   inverted
+6      core_clk  1,029   inverted
+7      core_clk  1,030   true
+8      apb_pclk  89      inverted
+=====  ========  ======  ========
+
+The pins of each chain are those of the frozen database.
+
+The chains shift in the ``shift`` mode (``constraints/amo_shift.sdc``) with
+``test_mode`` and ``scan_en`` high, both clocks at 10 ns and every port at
+30% of the period. The longest frozen chain takes 10.23 us and the longest
+ECO chain 10.45 us. ``test_mode`` bypasses both reset synchronisers, which
+lets the tester drive each reset directly, and ``scan_en`` selects every
+scan input and opens every clock gate. Capture (``test_mode`` high, ``scan_en`` low) has no SDC of its own.
+
+---------------------
+8  Views and corners
+---------------------
+
+``make views`` writes the views of each database from that database alone,
+into ``build/views/frozen/`` and ``build/views/eco/``. The views are given
+below.
+
+=====================================  ================================================
+View                                   Content
+=====================================  ================================================
+``amo.gds``                            GDS of the database, macros left empty
+``amo.lef``                            abstract of the database
+``amo.v``                              the routed netlist, without taps and fill
+``amo_{slow,typical,fast}.lib``        timing model at SS, TT and FF
+``amo_{slow,typical,fast}.spef``       one extraction, written for each corner
+``amo_func.sdc``, ``amo_shift.sdc``    the committed constraints of each mode
+=====================================  ================================================
+
+The GDS and the netlist are copies of those of the database. Each Liberty model is
+written in a session of its own, with the kit's Liberty of its corner, the
+SPEF and the functional SDC less its driving cell. The three SPEF files
+carry the same RC, because the kit's extraction rules hold a single process
+corner. The corners therefore differ only through the cell libraries. The Liberty
+models cover the functional mode only, and their writer leaves out path
+exceptions with ``-through`` or ``-to``. They lack the bounds on the clock
+crossings and may be tighter than the block. Shift timing at the top
+needs the netlist, a SPEF and ``amo_shift.sdc``.
+
+``make check-views`` holds each folder to its database with
+``scripts/check_views``. The LEF must match the DEF in size and in the name,
+layer, edge, shape and direction of every pin, the Liberty and SPEF files
+the netlist's ports and nets, and each SDC must read on the netlist at every
+corner with every object found. The GDS and netlist must be byte copies. The views of both databases passed all 21 checks
+(``build/views/frozen/check_views.log`` and ``build/views/eco/check_views.log``).
+
+---------------------------------------
+9  What rests on the typical-only SRAM
+---------------------------------------
+
+``fakeram_256x64`` has one Liberty view, at the typical corner, which serves
+SS, TT and FF alike, derated by 10% each way in the SDC. No GDS of the macro
+exists, so the GDS merge leaves the 20 macro cells empty and DRC and LVS
+take them as black boxes. The following figures are therefore estimates:
+
+* every timing path that starts or ends at a macro, at every corner,
+* the macro power, the view's own plus 1.2 mW for each macro (``[power]`` in
+  ``signoff/amo.limits.toml``),
+* the IR drop of section 3.3, which rests on that power.
+
+The chip team must place the real SRAM layout in the empty
+``fakeram_256x64`` cells and repeat the timing, power and IR analysis of the
+macros and the paths through them with the real views.
+
+----------------------------------
+10  Frozen and ECO databases
+----------------------------------
+
+The ECO drives ``south_rsp_poison`` and ``north_msg_poison`` from the
+double-error flags of the data columns, where the frozen database ties them
+low (Insolation-AMO Specification, section 11). It is made on the frozen
+database with every frozen cell locked, so that only new and resized cells
+are placed and only the nets whose pins changed are routed again. The
+differences are given below.
+
+============================  ====================  ============================================
+Item                          Frozen                ECO
+============================  ====================  ============================================
+Poison outputs                tied low              driven from the response and outbound
+                                                    poison registers
+Poison flops                  none                  64 SDFH on the clock gates of their words,
+                                                    in the chains (section 7)
+Sign-off configuration        ``signoff/amo.toml``  ``signoff/amo_eco.toml``, without the
+                                                    constant-output allowance of the poison
+                                                    ports
+Changed instances and nets    none                  409 added, 84 removed, none resized or
+                                                    moved, 686 nets rerouted (``eco/changes.txt``)
+============================  ====================  ============================================
+
+``make eco-changes`` writes ``eco/changes.txt`` from the two DEFs. The
+outline, the pins and their order, the macro placement, the power grid, the
+constraints and the limits are the same in both databases, and the chip
+takes either one in the same place with the same connections. With the ECO
+database the coherence agent must keep a poisoned word out of its home copy.
+The block cannot mark such a word when it returns in a later home line, so
+its poison must reach the slice by another path (Insolation-AMO Interface,
+sections 5 and 8.1).

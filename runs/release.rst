@@ -1,0 +1,87 @@
+.. ----------------------------------------------------------------------
+.. release.rst  Clean-checkout sign-off and release runs, C1 and R1
+.. ----------------------------------------------------------------------
+
+==============================================
+Runs C1 and R1: clean-checkout sign-off, release
+==============================================
+
+1  Run C1
+=========
+
+C1 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+``32e9841`` with an empty ``build/`` folder, so that both databases were
+rebuilt from committed files: synthesis, every layout stage, the ECO's
+sources, synthesis and steps, the views of both databases, both sign-off
+runs, the equivalence of both routed netlists and every own check with
+its bad input. It took 37 minutes and ended::
+
+    PASS eco-signoff-run          865 s
+    PASS eco-own-checks            86 s
+    PASS eco-check-skew             5 s
+    PASS eco-equivalence           11 s
+    PASS check-views-eco           29 s
+    PASS eco-changes               15 s
+    20 passed, 0 failed
+
+The two sign-off runs ended::
+
+    SIGNOFF PASS amo: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS amo-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` is not applicable in a recording run; C1 wrote the figures of
+both configurations to ``runs/signoff.csv``. The final DEFs of both
+databases are the same, byte for byte, as those of runs W3 and E1 in the
+working tree, and so is the generated ``eco/changes.txt``.
+
+The own checks gave the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Frozen
+     - ECO
+   * - Scan shift through every chain
+     - 8,267 of 8,267 flops
+     - 8,331 of 8,331 flops
+   * - Four-state reset (RTL, synthesis, routed)
+     - pass
+     - pass
+   * - Clock skew, all sinks, SS and FF (ps)
+     - 21.3, 14.6
+     - 21.1, 14.2
+   * - Idle power against the workload (%)
+     - 3.55
+     - 3.54
+   * - SLVT share (%)
+     - 0.31
+     - 0.31
+   * - Bench figures on the routed netlist
+     - met
+     - met
+   * - Equivalence of the routed netlist
+     - proved
+     - proved
+   * - Views against the database
+     - 21 of 21
+     - 21 of 21
+
+Against W2, the frozen database gave up 28.8 ps of setup and 10.1 ps of
+hold for 3,489 fewer hold buffers (run H1). The ECO cost 9.5 ps of setup
+at SS, on a path from a tag macro to a data macro's clock gate, and added
+0.04 mW to the workload's power.
+
+2  Run R1
+=========
+
+R1 is ``signoff run --release`` of each configuration in the same clone,
+after ``runs/signoff.csv`` and the documents were committed.
+
+3  Not checked
+==============
+
+Sign-off's ``rtl`` check still rests 744 compare points of the frozen
+netlist and 714 of the ECO's on random cycles (run Q1). The macros' timing,
+power and IR drop rest on the typical-only view.

@@ -5,50 +5,73 @@ engine of one L2 slice of a 96-core server processor. It accumulates
 commutative updates (add, AND, OR, XOR, signed and unsigned min and max, at
 32 and 64 bits) in partial lines held without ownership in 20 single-port
 SRAM macros, sends a partial line home on eviction or probe, and answers a
-local read by merging the home's reduced line with its own partial. It is
-one flat ASAP7 block at 850 MHz.
+local read by merging the home's reduced line with its own partial. A
+stored word read with an uncorrectable error is poisoned on the outgoing
+line instead of merged. It is one flat ASAP7 block at 850 MHz.
 
-![Routed layout, run W2](doc/images/amo_routed.png)
+![Routed layout of the ECO database, run E1](doc/images/amo_routed.png)
 
-The picture shows the routed block of run W2: the north macro row (way 0)
-and the south row (way 1) in mirrored pairs, the middle band with the word
-columns' decoders, lanes and snapshots, and each word's 64-bit line bits
-running over its column on M5 and M7 (`make readme-picture` makes it from
-the flow's own picture).
+The picture shows the routed ECO database of run E1: the north macro row
+(way 0) and the south row (way 1) in mirrored pairs, the middle band with
+the word columns' decoders, lanes and snapshots, and each word's 64-bit
+line bits running over its column on M5 and M7 (`make readme-picture`
+makes it from the flow's own picture).
 
 ## Status
 
-The frozen design is **signed off**: run W2 of `signoff run
-signoff/amo.toml` gave SIGNOFF PASS (28 checks passed, five not
-applicable), and every own check passed and refused its bad input
-(`make signoff`). The block as a whole is not yet complete, because the
-late change is still to be taken as an ECO (below). Figures come from
-commit `20c74f7`, at which the outline was frozen, and W2 is recorded in
-`runs/first_signoff.rst`.
+**Release 1.0.** The block is handed over as two databases with one
+outline, pin map and power grid:
 
-RTL is frozen at commit `6bc1d29`: `rtl/` has not changed since, and a
-change now needs a reason from a report, a review or a failing test. The
-outline derived from the frozen synthesis at 54% utilisation near 1.6:1 is
-fixed in `flow/outline.tcl`:
+- the frozen database (`make final`), the signed-off design of the frozen
+  RTL, with the poison outputs tied low;
+- the ECO database (`make eco`), the frozen database with the late change
+  that poisons uncorrectable words, taken as a scripted ECO.
+
+One `make signoff` from a fresh clone of commit `32e9841` rebuilt both
+databases from committed files and gave **SIGNOFF PASS** for
+`signoff/amo.toml` and for `signoff/amo_eco.toml`, with every own check
+passing and refusing its bad input (run C1, `runs/release.rst`). Both
+configurations then passed `signoff run --release` (run R1). The figures
+below come from those runs, whose layouts are the same, byte for byte, as
+those of runs W3 and E1.
+
+RTL is frozen at commit `6bc1d29`, and `rtl/` has not changed since: the
+late change is a patch in `eco/` that make applies to a copy. The outline
+derived from the frozen synthesis at 54% utilisation near 1.6:1 is fixed in
+`flow/outline.tcl` and stands in the specification's limits:
 
 | Outline | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
 | Die | 239.544 | 150.660 | 36,089.7 |
 | Core | 237.384 | 148.500 | 35,251.5 |
 
-The late change that drives the poison bits (requirement 11) is not made
-yet, so the poison outputs are tied low and the ECO database, its sign-off
-and its hand-off views do not exist.
+The ECO changed no port, pin, pin position, outline or macro. Its changed
+instances and nets are listed in [`eco/changes.txt`](eco/changes.txt): 409
+instances added, 84 removed, none resized or moved, 686 nets rerouted.
+The chip team's notes on placing and connecting the block, its views and
+what differs between the two databases are in
+[`doc/integration.rst`](doc/integration.rst).
 
 ## Open points and known limits
 
-- The late change (requirement 11) is not taken yet: no ECO script,
-  patch, database or hand-off views of it exist.
-- `LANES` is 8. Four lanes were synthesized once (run S1) but are not
-  simulated, so review finding R3's four-lane case is untested.
-- The pipeline model merges at the edge before a free lane cycle, while
-  the RTL merges the first home line to arrive. Only the testbench covers
-  the RTL's order (specification, section 12.3.5).
+- Sign-off's `rtl` check rests 744 of 27,475 compare points of the frozen
+  netlist, and 714 of 27,667 of the ECO's, on random cycles rather than a
+  proof. All of them are parity trees of the SEC-DED and tag-parity logic,
+  which synthesis shapes differently from the RTL; three synthesis and
+  layout variants did not remove them (`runs/equivalence.rst`). The
+  project's equivalence check proves both routed netlists equal to their
+  RTL in full.
+- Hold slack at the fast corner is +1.0 ps (frozen) and +1.5 ps (ECO) over
+  the SDC's hold uncertainty of 8 ps, since the repair no longer pads
+  endpoints beyond the measured difference between the flow and sign-off
+  (`runs/hold_repair.rst`).
+- The home line has no poison input. The coherence agent must keep a
+  poisoned word out of its home copy, and a later home line returns that
+  word without its poison bit, so its poison must reach the slice by
+  another path (interface, sections 5 and 8.1).
+- Four lanes (`LANES = 4`) pass every testbench run (`make
+  bench-four-lanes`), the poisoned-word run included, but were not laid
+  out or signed off.
 - In the register block, the acknowledge, the core-side read data and the
   held command fields take no reset, so that an access is answered with
   `apb_pslverr` exactly when it had no effect. This rule needs the core to
@@ -57,50 +80,65 @@ and its hand-off views do not exist.
 - The testbench does not reach counter saturation at 0xFFFF or the
   `test_mode` reset bypass; the scan shift simulation covers the bypass in
   shift mode only.
+- The pipeline model now follows the RTL's merge order, but nothing proves
+  that its schedule is the RTL's; directed tests compare them
+  (specification, section 12.3.6).
 - Below each clock gate the tree is balanced in delay, not in buffer
   levels (`runs/first_route.rst`).
-- Sign-off's `rtl` check rests 742 of 27,475 compare points on random
-  cycles rather than a proof.
+- The SRAM macro has a typical-only view and no layout, so macro timing,
+  power and IR drop are estimates, and the three SPEF views carry the same
+  RC, because the kit's extraction rules hold one process corner.
 
 ## Targets and results
 
 Each figure below names the run that measured it. Runs are listed in
-`runs/index.rst` with their records, and the sign-off figures are kept in
-`runs/signoff.csv`. Timing through the SRAM macros rests on their
-typical-only view, derated by 10%, so it is an estimate, as are power and
-IR drop, which include the macros only as 1.2 mW each.
+`runs/index.rst` with their records, and the sign-off figures of both
+configurations are kept in `runs/signoff.csv`. Timing through the SRAM
+macros rests on their typical-only view, derated by 10%, so it is an
+estimate, as are power and IR drop, which include the macros only as
+1.2 mW each.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Frozen (C1) | ECO (C1) |
 |---|---|---|---|
-| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.176 ns | +70.1 ps | W2 |
-| Setup, shift, SS | slack >= 0 at 10 ns | +396.8 ps | W2 |
-| Hold, func and shift, FF | slack >= 0 | +11.1 ps | W2 |
-| Clock skew over all sinks, macros included | at most 80 ps | 21.9 ps at SS, 15.2 ps at FF | W2 (own check) |
-| Port registers from the mean clock arrival | 5% of the period (58.8 ps) | 12.2 ps | W2 |
-| Clock-pin slew at TT | at most 60 ps | 30.3 ps | W2 |
-| Static IR drop per rail, 1.2 mW per macro | at most 3% | 0.62% | W2 |
-| Standard-cell idle power against the workload | at most 15% | 3.5% | W2 (own check) |
-| SLVT share of cells | at most 32% | 0.3% | W2 (own check) |
-| Update throughput | at most 2.0 cycles per update | 2.0 | W2, test=workload |
-| Read-merge latency without contention | at most 8 cycles | 4 | W2, test=reads |
-| Utilisation, cells and macros over the core | 54% at the floorplan | 53.8% at the floorplan, 58.0% routed | P1, W2 |
-| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | W2 |
-| Cells | about 50,000 planned | 30,824 synthesized, 40,354 placed | W2 |
-| Coverage, lines and branches | at least 90% | 98.3%, 97.5% | W2 |
-| Mutants caught, all and control | 85% and 70% | 100%, 100% | W2 |
+| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.176 ns | +41.3 ps | +31.8 ps |
+| Setup, shift, SS | slack >= 0 at 10 ns | +397.6 ps | +398.2 ps |
+| Hold, func and shift, FF | slack >= 0 | +1.0 ps | +1.5 ps |
+| Clock skew over all sinks, macros included | at most 80 ps | 21.3 ps at SS, 14.6 ps at FF (own check) | 21.1 ps at SS, 14.2 ps at FF (own check) |
+| Port registers from the mean clock arrival | 5% of the period (58.8 ps) | 11.5 ps | 11.8 ps |
+| Clock-pin slew at TT | at most 60 ps | 30.2 ps | 31.0 ps |
+| Static IR drop per rail, 1.2 mW per macro | at most 3% | 0.62% | 0.62% |
+| Power of the workload | no limit | 51.46 mW | 51.50 mW |
+| Standard-cell idle power against the workload | at most 15% | 3.55% (own check) | 3.54% (own check) |
+| SLVT share of cells | at most 32% | 0.3% (own check) | 0.3% (own check) |
+| Update throughput | at most 2.0 cycles per update | 2.0 | 2.0 |
+| Read-merge latency without contention | at most 8 cycles | 4 | 4 |
+| Die area (frozen outline) | 36,089 to 36,090 um2 | 36,090 | 36,090 |
+| Utilisation, cells and macros over the core | 54% at the floorplan | 57.2% routed | 57.3% routed |
+| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | 0, 0, pass |
+| Cells | at most 100,000, the specification's ceiling | 30,824 synthesized, 36,857 placed | 31,084 synthesized, 37,182 placed |
+| Coverage, lines and branches | at least 90% | 98.3%, 97.5% | 98.3%, 97.5% |
+| Mutants caught, all and control | 85% and 70% | 100%, 100% | 100%, 100% |
+| ECO: cells added, removed, resized, moved | 510, 120, 20, 0 at most | n/a | 409, 84, 0, 0 |
+| ECO: nets rerouted | at most 1,500 | n/a | 1,095 |
+
+The cell count per unit, against the plan, is in the specification,
+section 10.3. The block is one flat level with no hardened partitions, so
+sign-off times it whole and the flat timing across a hierarchy that a
+partitioned design needs does not apply.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file |
+| `rtl/` | SystemVerilog of the frozen block, one module per file |
 | `tb/` | top-level testbench, reference model and the SRAM simulation model |
-| `doc/` | specification, interface and design-review table |
+| `eco/` | the late change as RTL and testbench patches, its make rules and the list of changed instances |
+| `doc/` | specification, interface, design review and integration notes |
 | `model/` | message and pipeline models of the protocol (`make model`) |
 | `constraints/` | SDC of the functional and scan-shift modes |
-| `flow/` | layout scripts, one per stage, with their settings and the frozen outline |
+| `flow/` | layout scripts, one per stage and one per ECO step, with their settings and the frozen outline |
 | `scripts/` | the project's own checks and small helpers of the build |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configurations of both databases and the specification's locked limits |
 | `runs/` | table of runs, their records and the recorded sign-off figures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `tests/cases/` | inputs that the project's own checks must refuse |
@@ -109,12 +147,12 @@ IR drop, which include the macros only as 1.2 mW each.
 
 The project needs the sign-off command `signoff`, which judges the block,
 and four tools for synthesis, placement and routing, simulation and
-equivalence, named with their versions in `tools/README.rst`. OpenROAD
-draws the pictures and computes the idle-power ratio, KLayout merges the
-GDS, Verilator runs the testbench under sign-off, ImageMagick scales the
-README picture, and the protocol models need Rumur (`apt-get install
-rumur`, which `make model` does when it is missing). The ASAP7 platform of
-OpenROAD-flow-scripts is read where it is installed
+equivalence, named with their versions and the steps that each runs in
+`tools/README.rst`. OpenROAD draws the pictures and computes the idle-power
+ratio, KLayout merges the GDS, Verilator runs the testbench under sign-off,
+ImageMagick scales the README picture, and the protocol models need Rumur
+(`apt-get install rumur`, which `make model` does when it is missing). The
+ASAP7 platform of OpenROAD-flow-scripts is read where it is installed
 (`$FLOW_HOME/platforms/asap7`), and none of its files is copied.
 
 ## Build and test
@@ -124,21 +162,28 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off checks of lock, design, testbench, coverage and
-mutants, the flow from synthesis to detailed placement, the equivalence of
-the placed netlist with the RTL, the early sign-off of the placed design
-and the floorplan check with its bad case, and ends with a count of passed
-and failed steps.
+mutants for the frozen RTL and for the ECO's patched copy, every testbench
+run with four lanes, the flow from synthesis to detailed placement, the
+equivalence of the placed netlist with the RTL, the early sign-off of the
+placed design, the floorplan check and the views check with their bad
+cases, and ends with a count of passed and failed steps (about 7 minutes).
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make place` | synthesis and layout up to the scan-stitched detailed placement |
-| `make final` | clock tree, routing, repair, final database, GDS and picture |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | the whole sign-off run and every own check, each with its bad input |
-| `make model` | the message and pipeline models (outside CI, about six minutes) |
+| `make final` | clock tree, routing, repair, final database, GDS and picture of the frozen design |
+| `make eco` | the ECO on the frozen final database, into `build/eco/` |
+| `make views` | hand-off views of both databases in `build/views/frozen/` and `build/views/eco/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
+| `make check-views` | holds each view to its database |
+| `make eco-changes` | writes `eco/changes.txt` from the two final DEFs |
+| `make bench-four-lanes` | every testbench run with `LANES = 4` |
+| `make signoff` | both databases, both sign-off runs, equivalence, views and every own check, each with its bad input (about an hour) |
+| `make model` | the message and pipeline models (outside CI, about seven minutes) |
 
-`build/` may be a link to a cache folder. Each stage is redone only when
-the content of its inputs changes, so a fresh checkout rebuilds nothing
-that the cache already holds.
+`make signoff SIGNOFF_FLAGS=--record` also records the figures, and
+`SIGNOFF_FLAGS=--release` holds both runs to the release bars. `build/`
+may be a link to a cache folder. Each stage is redone only when the
+content of its inputs changes, so a fresh checkout rebuilds nothing that
+the cache already holds.
