@@ -146,3 +146,12 @@ named in the last column.
      - 0
      - 20,025, 20,073
      - Clean-checkout sign-off and release
+   * - R1
+     - release runs, both databases (PASS, PASS)
+     - +41.3, +31.8
+     - 0
+     - +1.0, +1.5
+     - 0
+     - 0
+     - 20,025, 20,073
+     - Clean-checkout sign-off and release

@@ -77,7 +77,15 @@ at SS, on a path from a tag macro to a data macro's clock gate, and added
 =========
 
 R1 is ``signoff run --release`` of each configuration in the same clone,
-after ``runs/signoff.csv`` and the documents were committed.
+at commit ``c611ff2``, after ``runs/signoff.csv`` and the documents were
+committed. Both ran with nothing open, and the ``record`` check compared
+every figure with the recorded ones (21 of 21 items each). They ended::
+
+    SIGNOFF PASS amo: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS amo-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each ``report.json`` gives the verdict PASS with ``release`` true and no
+check left out.
 
 3  Not checked
 ==============

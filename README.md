@@ -30,7 +30,7 @@ outline, pin map and power grid:
 One `make signoff` from a fresh clone of commit `32e9841` rebuilt both
 databases from committed files and gave **SIGNOFF PASS** for
 `signoff/amo.toml` and for `signoff/amo_eco.toml`, with every own check
-passing and refusing its bad input (run C1, `runs/release.rst`). Both
+passing and refusing its bad input (run C1). Both
 configurations then passed `signoff run --release` (run R1). The figures
 below come from those runs, whose layouts are the same, byte for byte, as
 those of runs W3 and E1.
@@ -58,20 +58,20 @@ what differs between the two databases are in
   netlist, and 714 of 27,667 of the ECO's, on random cycles rather than a
   proof. All of them are parity trees of the SEC-DED and tag-parity logic,
   which synthesis shapes differently from the RTL; three synthesis and
-  layout variants did not remove them (`runs/equivalence.rst`). The
+  layout variants did not remove them (run Q1). The
   project's equivalence check proves both routed netlists equal to their
   RTL in full.
 - Hold slack at the fast corner is +1.0 ps (frozen) and +1.5 ps (ECO) over
   the SDC's hold uncertainty of 8 ps, since the repair no longer pads
   endpoints beyond the measured difference between the flow and sign-off
-  (`runs/hold_repair.rst`).
+  (run H1).
 - The home line has no poison input. The coherence agent must keep a
   poisoned word out of its home copy, and a later home line returns that
   word without its poison bit, so its poison must reach the slice by
-  another path (interface, sections 5 and 8.1).
-- Four lanes (`LANES = 4`) pass every testbench run (`make
-  bench-four-lanes`), the poisoned-word run included, but were not laid
-  out or signed off.
+  another path (Insolation-AMO Interface, sections 5 and 8.1).
+- Four lanes (`LANES = 4`) pass every testbench run of the frozen RTL in
+  CI (`make bench-four-lanes`), and the ECO's twelve runs passed with four
+  lanes once outside CI, but four lanes were not laid out or signed off.
 - In the register block, the acknowledge, the core-side read data and the
   held command fields take no reset, so that an access is answered with
   `apb_pslverr` exactly when it had no effect. This rule needs the core to
@@ -82,9 +82,9 @@ what differs between the two databases are in
   shift mode only.
 - The pipeline model now follows the RTL's merge order, but nothing proves
   that its schedule is the RTL's; directed tests compare them
-  (specification, section 12.3.6).
+  (Insolation-AMO Specification, section 12.3.6).
 - Below each clock gate the tree is balanced in delay, not in buffer
-  levels (`runs/first_route.rst`).
+  levels (runs L1 to L4).
 - The SRAM macro has a typical-only view and no layout, so macro timing,
   power and IR drop are estimates, and the three SPEF views carry the same
   RC, because the kit's extraction rules hold one process corner.
@@ -121,8 +121,8 @@ estimate, as are power and IR drop, which include the macros only as
 | ECO: cells added, removed, resized, moved | 510, 120, 20, 0 at most | n/a | 409, 84, 0, 0 |
 | ECO: nets rerouted | at most 1,500 | n/a | 1,095 |
 
-The cell count per unit, against the plan, is in the specification,
-section 10.3. The block is one flat level with no hardened partitions, so
+The cell count per unit, against the plan, is in the Insolation-AMO
+Specification, section 10.3. The block is one flat level with no hardened partitions, so
 sign-off times it whole and the flat timing across a hierarchy that a
 partitioned design needs does not apply.
 
