@@ -265,7 +265,7 @@ eco-function-checks: eco-sources
 	    --out build/signoff/eco_function
 
 ci:
-	scripts/ci function-checks eco-function-checks bench-four-lanes place equivalence early \
+	scripts/ci function-checks eco-function-checks bench-four-lanes bench-fast-clock place equivalence early \
 	    check-floorplan check-floorplan-bad check-views-bad
 
 .PHONY: equivalence equivalence-final early function-checks eco-function-checks ci

@@ -601,12 +601,22 @@ with a double error in the ECO database, poisons the word.
 Each clock domain has a reset of its own. ``core_rst_n`` and ``apb_presetn``
 are asserted asynchronously. A domain enters reset at the first rising edge
 of its clock after the assertion (edge R), and its registers are reset at
-each edge from R+1 on. It leaves reset three rising edges after the release.
+each edge from R+1 on. It leaves reset at the third rising edge after the
+release (edge L), and its registers act again from edge L+1.
 The ready outputs of the domain (``south_req_ready`` and
 ``north_probe_ready``, or ``apb_pready``) are low from edge R, so that no
 port accepts a transfer while the logic behind it is held in reset. A
 transfer at edge R is still accepted, and is discarded with the rest of the
 domain's state at R+1.
+
+An assertion at the same instant as a rising edge is taken at the next
+edge, which is then edge R, exactly as an assertion just after the edge.
+The ready outputs therefore stay as they were for that edge and fall from
+the next. In the laid-out block the hold check from a reset pin is not
+timed, so an assertion within a few tens of picoseconds of an edge can be
+taken at either edge, and the rules above then count from the edge that
+took it. A release at the same instant as a rising edge can likewise give
+either edge L, because the synchroniser resolves it.
 
 9.1  Core reset alone
 ~~~~~~~~~~~~~~~~~~~~~
@@ -619,9 +629,10 @@ The ready outputs are low from edge R, and ``south_link_up``,
 ``north_link_up``, ``south_rsp_valid`` and ``north_msg_valid`` from edge
 R+1, until the initialisation ends. A response or message sampled at R+1 is
 still valid. Credits and home lines sampled from edge R until the domain
-leaves reset are discarded. The ready and link outputs rise together at the
-end of the initialisation, and a request or probe presented in the first
-cycle in which the ready outputs are high is accepted and handled normally.
+leaves reset are discarded. The initialisation takes the 256 edges after
+edge L, and the ready and link outputs rise together after edge L+256. A
+request or probe presented in the first cycle in which the ready outputs
+are high is accepted and handled normally.
 
 The agent and the slice follow the link outputs as section 5 requires.
 Updates whose partial lines are still in the block are lost with them. APB
@@ -643,4 +654,20 @@ the core only once the acknowledge of the abandoned one is low, so a stale
 acknowledge cannot end a new access. ``STATUS`` reads 0 until the
 core-active flag has passed its synchroniser, two cycles of ``apb_pclk``
 after the reset. An access in the first cycle after the reset is handled
-normally.
+normally. A read of ``ID`` whose setup phase is at the first edge after the
+release has three wait states, since the APB side acts from edge L+1.
+
+9.3  Resets with test_mode high
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` high bypasses both reset synchronisers, and each reset port
+then drives its domain's timed reset register directly. With ``scan_en``
+low the block works normally in this state, which the tester uses for
+capture. Entry into reset
+is unchanged. A domain leaves reset at the first rising edge after the
+release instead of the third, so the core's ready and link outputs rise two
+cycles earlier, after the 256 edges of initialisation that follow edge L,
+and the read of ``ID`` described in section 9.2 has one wait state. A
+release at the same instant as a rising edge is a race in this state, and
+the tester keeps releases away from the edges. ``test_mode`` changes only
+while both resets are released, or while both are asserted.

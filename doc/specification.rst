@@ -292,9 +292,14 @@ synchronously, because no ASAP7 scan flop has an asynchronous reset. It also
 forces the domain's ready outputs low at once, each ready output being its
 ready register gated by the timed reset. The extra register keeps the
 asynchronous assertion away from the outputs, where it would be an untimed
-path from a reset pin to a port. ``test_mode`` bypasses both synchronisers
-so that the tester controls reset. What a reset of one domain alone does at
-the ports is specified in the Insolation-AMO Interface, section 9.
+path from a reset pin to a port. The timed reset register samples the
+synchroniser's output as it stood before the edge, so an assertion at the
+same instant as a rising edge clears the synchroniser at that edge and is
+taken by the timed reset at the next one. ``test_mode`` bypasses both
+synchronisers so that the tester controls reset, and a release then
+reaches the timed reset two edges earlier. What a reset of one domain
+alone does at the ports, on an edge and with ``test_mode`` high, is
+specified in the Insolation-AMO Interface, section 9.
 
 APB accesses to core registers cross by a four-phase request and
 acknowledge through two-flop synchronisers, and the address and data stay

@@ -128,8 +128,12 @@ module amo_tb;
   int             seed;
   bit             started;
   bit             apb_checking;
+  logic           core_rst_n_seen;
+  logic           apb_presetn_seen;
   bit             core_reset_last_edge;
   bit             core_reset_edge_before;
+  int             core_reset_edges;
+  longint         core_release_edges;
   bit             apb_reset_last_edge;
   longint         watchdog_cycles;
   bench_sequencer sequencer;
@@ -141,8 +145,12 @@ module amo_tb;
     apb_presetn            = 1'b1;
     started                = 1'b0;
     apb_checking           = 1'b0;
+    core_rst_n_seen        = 1'b1;
+    apb_presetn_seen       = 1'b1;
     core_reset_last_edge   = 1'b0;
     core_reset_edge_before = 1'b0;
+    core_reset_edges       = 0;
+    core_release_edges     = 0;
     apb_reset_last_edge    = 1'b0;
     test_mode              = 1'b0;
     scan_en                = 1'b0;
@@ -200,13 +208,26 @@ module amo_tb;
     forever #(APB_PERIOD / 2.0) apb_pclk = ~apb_pclk;
   end
 
+  // Resets as the clock edges see them
+  // Each copy follows its reset port in the nonblocking region, as the
+  // synchroniser's output does in the design. A reset that changes in the
+  // time step of a rising edge is then seen at the next edge, whichever
+  // process the simulator runs first (Interface, section 9).
+  always @(core_rst_n)
+    core_rst_n_seen <= core_rst_n;
+
+  always @(apb_presetn)
+    apb_presetn_seen <= apb_presetn;
+
   always @(posedge core_clk) begin
     core_reset_edge_before <= core_reset_last_edge;
-    core_reset_last_edge   <= !core_rst_n;
+    core_reset_last_edge   <= !core_rst_n_seen;
+    core_reset_edges       <= core_rst_n_seen ? 0 : core_reset_edges + 1;
+    core_release_edges     <= core_rst_n_seen ? core_release_edges + 1 : 0;
   end
 
   always @(posedge apb_pclk)
-    apb_reset_last_edge <= !apb_presetn;
+    apb_reset_last_edge <= !apb_presetn_seen;
 
   // ----------------------------------------------------------------------
   // Core cycle: drive after the falling edge, sample before the rising edge
@@ -247,9 +268,11 @@ module amo_tb;
       pins.north_msg_line    = north_msg_line;
       pins.north_msg_poison  = north_msg_poison;
       pins.north_probe_ready = north_probe_ready;
-      pins.reset_now         = !core_rst_n;
+      pins.reset_now         = !core_rst_n_seen;
       pins.reset_last_edge   = core_reset_last_edge;
       pins.reset_edge_before = core_reset_edge_before;
+      pins.test_mode           = test_mode;
+      pins.edges_since_release = core_release_edges;
       env.step(pins);
       if (env.report.failures >= FAILURES_PRINTED)
         sequencer.finish_run();
@@ -307,7 +330,7 @@ module amo_tb;
 
   task automatic core_reset_pulse(int length);
     core_rst_n = 1'b0;
-    repeat (length) @(posedge core_clk);
+    wait (core_reset_edges == length);
     #(core_period * 0.4);
     core_rst_n = 1'b1;
     sequencer.cycles(3);
@@ -324,6 +347,55 @@ module amo_tb;
   // ----------------------------------------------------------------------
   // Run core_reset
   // ----------------------------------------------------------------------
+
+  // Reset that falls in the time step of a rising edge, taken at the next edge
+  task automatic core_reset_on_edge(int length);
+    sequencer.wait_quiet("core reset on an edge");
+    @(sequencer.core_sampled);
+    if (!south_req_ready || !north_probe_ready)
+      env.fail("core reset on an edge: a ready output is low before the reset");
+    @(posedge core_clk);
+    fork
+      core_reset_pulse(length);
+    join_none
+    @(sequencer.core_sampled);
+    if (!south_req_ready || !north_probe_ready)
+      env.fail("core reset that fell on a rising edge was taken at that edge: a ready output fell");
+    @(sequencer.core_sampled);
+    if (south_req_ready || north_probe_ready)
+      env.fail("core reset that fell on a rising edge was not taken at the next edge: a ready output is high");
+    wait (core_rst_n == 1'b1);
+    sequencer.wait_link("core reset on an edge");
+  endtask
+
+  // Core resets in traffic with test_mode high
+  // The bypass changes only the release, so the block leaves reset two edges
+  // earlier and the link check in the environment expects that.
+  task automatic core_resets_bypassed();
+    int first_transfers;
+
+    test_mode                     = 1'b1;
+    env.slice.traffic             = 1'b1;
+    env.slice.request_percent     = 100;
+    env.agent.probe_traffic       = 1'b1;
+    env.agent.probe_percent       = 40;
+    env.agent.hold_probe_in_reset = 1'b1;
+    first_transfers = env.first_ready_transfers;
+    for (int i = 0; i < 2; i++) begin
+      sequencer.cycles(90 + 11 * i);
+      core_reset(0.3 + 0.4 * i, 1 + 2 * i);
+      sequencer.wait_link("core reset with test_mode high");
+      sequencer.cycles(40);
+    end
+    env.slice.traffic             = 1'b0;
+    env.agent.probe_traffic       = 1'b0;
+    env.agent.hold_probe_in_reset = 1'b0;
+    sequencer.wait_quiet("core reset with test_mode high");
+    if (env.first_ready_transfers - first_transfers != 2)
+      env.fail($sformatf("test_mode high: only %0d of 2 resets saw a request transferred in the first cycle with south_req_ready high",
+                         env.first_ready_transfers - first_transfers));
+    test_mode = 1'b0;
+  endtask
 
   // APB access to INJECT with a core reset pulse started a given time after its setup edge
   task automatic apb_against_core_reset(bit write, realtime delay, int length);
@@ -485,6 +557,9 @@ module amo_tb;
     foreach (delays[i])
       apb_against_core_reset(i % 2 == 0, delays[i], (i % 8) + 1);
 
+    core_reset_on_edge(2);
+    core_resets_bypassed();
+
     sequencer.write_inject(32'h0);
     sequencer.conserve("core reset");
     sequencer.check_registers("core reset, end");
@@ -511,6 +586,10 @@ module amo_tb;
     answered = apb.done;
     rdata    = apb.rdata;
     slverr   = apb.slverr;
+    // The domain's registers act from the edge after it leaves reset
+    if (answered && address == REG_ID && apb.wait_states != (test_mode ? 1 : 3))
+      env.fail($sformatf("APB read of ID with its setup phase at the first edge after apb_presetn rose, test_mode %0d: %0d wait states, expected %0d",
+                         test_mode, apb.wait_states, test_mode ? 1 : 3));
     if (!answered) begin
       env.fail($sformatf("APB read of %h with its setup phase at the first edge after apb_presetn rose: no apb_pready in %0d cycles",
                          address, waited));
@@ -674,6 +753,29 @@ module amo_tb;
       env.fail("north_link_up fell during an APB reset");
     sequencer.conserve("apb reset");
     sequencer.check_registers("apb reset, end");
+
+    // APB resets with test_mode high, the core carrying on
+    test_mode               = 1'b1;
+    env.slice.traffic       = 1'b1;
+    env.agent.probe_traffic = 1'b1;
+    rises = env.link_rises;
+    for (int i = 0; i < 2; i++) begin
+      @(sequencer.apb_sampled);
+      apb_reset_then_access(i == 0 ? REG_ID : REG_ECC_CORR, 2 + i, rdata, slverr, answered);
+      if (answered && i == 0 && (slverr || rdata != ID_VALUE))
+        env.fail($sformatf("first access after an APB reset with test_mode high: ID reads %h, pslverr %0d", rdata, slverr));
+      if (answered && i == 1 && !slverr && rdata[15:0] != 16'(env.model.corrected))
+        env.fail($sformatf("first access after an APB reset with test_mode high: ECC_CORR reads %h, the core counted %0d",
+                           rdata, env.model.corrected));
+      sequencer.apb_expect(REG_ECC_CORR, 32'(env.model.corrected), 32'hFFFF, "ECC_CORR after an APB reset with test_mode high");
+      sequencer.cycles(30);
+    end
+    env.slice.traffic       = 1'b0;
+    env.agent.probe_traffic = 1'b0;
+    if (env.link_rises != rises)
+      env.fail("north_link_up fell during an APB reset with test_mode high");
+    test_mode = 1'b0;
+    sequencer.conserve("apb reset with test_mode high");
 
     // Writes of INJECT abandoned with garbage on the bus
     garbage = new(seed * 11 + 5);

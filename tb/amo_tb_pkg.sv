@@ -50,6 +50,8 @@ package amo_tb_pkg;
     bit         reset_now;
     bit         reset_last_edge;
     bit         reset_edge_before;
+    bit         test_mode;
+    longint     edges_since_release;
   } pins_t;
 
   typedef struct packed {
@@ -930,8 +932,13 @@ package amo_tb_pkg;
       end
       if (!link_up && pins.north_link_up) begin
         link_rises++;
+        // Out of reset at the third edge after the release, or at the first
+        // through the test_mode bypass, then 256 edges of tag initialisation
         if (cycles_since_release < 256)
           fail($sformatf("north_link_up rose %0d cycles after core_rst_n, the tag initialisation takes 256", cycles_since_release));
+        if (pins.edges_since_release != (pins.test_mode ? 1 : 3) + 256)
+          fail($sformatf("north_link_up rose after edge %0d from the release of core_rst_n with test_mode %0d, expected %0d",
+                         pins.edges_since_release, pins.test_mode, (pins.test_mode ? 1 : 3) + 256));
         agent.link_rise(cycle);
       end
       link_up = pins.north_link_up;
