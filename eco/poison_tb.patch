@@ -634,7 +634,7 @@
  
      // Registers
      int            corrected;
-@@ -440,9 +460,11 @@
+@@ -466,9 +486,11 @@
        next_adjacent = 1'b0;
      endfunction
  
@@ -647,7 +647,7 @@
        for (int w = 0; w < WORDS; w++) begin
          if (bypass[w]) begin
            result[64*w +: 64] = data[set][way][w];
-@@ -455,6 +477,7 @@
+@@ -481,6 +503,7 @@
            end
            FAULT_DOUBLE: begin
              count_uncorrected();
@@ -655,7 +655,7 @@
              result[64*w +: 64] = data[set][way][w] ^ data_error[set][way][w];
            end
            default: result[64*w +: 64] = data[set][way][w];
-@@ -483,16 +506,17 @@
+@@ -509,16 +532,17 @@
        inject_tag           = 1'b0;
      endfunction
  
@@ -676,7 +676,7 @@
      endfunction
  
      function void allocate(int set, int way, bit [33:0] line_tag, bit [3:0] line_op, int w, bit half, word_t operand);
-@@ -589,6 +613,7 @@
+@@ -615,6 +639,7 @@
          record.has_partial = 1'b1;
          record.op          = op[set][hit];
          record.snapshot    = read_line(set, hit, forwarded(set, hit));
@@ -684,7 +684,7 @@
          nru[set]           = (hit == 0);
        end
        slot_done(set, (hit >= 0) ? hit : 0, 8'd0);
-@@ -597,13 +622,15 @@
+@@ -623,13 +648,15 @@
      endfunction
  
      function void probe(line_address_t line);
@@ -700,7 +700,7 @@
 -        expect_message(MSG_ACK_DATA, line, op[set][hit], read_line(set, hit, forwarded(set, hit)), null);
 +        partial = read_line(set, hit, forwarded(set, hit));
 +        expect_message(MSG_ACK_DATA, line, op[set][hit], partial, null, read_poison);
-         valid[set][hit] = 1'b0;
+         clear_entry(set, hit);
        end else begin
          expect_message(MSG_ACK_EMPTY, line, 4'd0, '0, null);
 --- a/tb/amo_tb.sv
@@ -713,7 +713,7 @@
  
    // ----------------------------------------------------------------------
    // Clocks, resets and ports
-@@ -705,6 +706,19 @@
+@@ -807,6 +808,19 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -733,7 +733,7 @@
    // Run selection
    // ----------------------------------------------------------------------
  
-@@ -723,6 +737,7 @@
+@@ -825,6 +839,7 @@
        "directed":        sequencer.test_directed();
        "upsets":          sequencer.test_upsets();
        "counterexamples": sequencer.test_counterexamples();
@@ -743,7 +743,7 @@
      sequencer.finish_run();
 --- a/tb/amo_tb_pkg.sv
 +++ b/tb/amo_tb_pkg.sv
-@@ -336,6 +336,7 @@
+@@ -342,6 +342,7 @@
  
      // Data messages taken, by line
      line_t         data_taken[line_address_t];
@@ -751,7 +751,7 @@
      int            data_count[line_address_t];
  
      int            messages[4];
-@@ -425,7 +426,8 @@
+@@ -431,7 +432,8 @@
      endfunction
  
      // Message taken by the home, after the check against the model
@@ -761,7 +761,7 @@
        pending_home entry;
        bit          keep_credit;
  
-@@ -448,8 +450,9 @@
+@@ -454,8 +456,9 @@
        case (kind)
          2'd0, 2'd1: begin
            data_taken[address] = line;
@@ -772,7 +772,7 @@
            foreach (pending[i])
              if (pending[i].read.line_address == address)
                pending[i].later_partial = 1'b1;
-@@ -557,7 +560,7 @@
+@@ -563,7 +566,7 @@
              read.golden_known = 1'b0;
              included_later++;
            end else if (read.home_included && read.has_partial) begin
@@ -781,7 +781,7 @@
              included_folded++;
            end else begin
              read.home_line = entry.base;
-@@ -565,7 +568,8 @@
+@@ -571,7 +574,8 @@
            if (read.home_included || !read.has_partial)
              read.expected = read.home_line;
            else
@@ -791,7 +791,7 @@
            home_valid    = 1'b1;
            home_snap     = 1'(read.snap);
            home_included = read.home_included;
-@@ -726,6 +730,7 @@
+@@ -732,6 +736,7 @@
      int              quiet_merges;
      int              longest_quiet_merge;
      int              longest_merge;
@@ -799,7 +799,7 @@
  
      function new(int seed);
        report                = new();
-@@ -817,7 +822,8 @@
+@@ -823,7 +828,8 @@
        where = $sformatf("%s for line %h", message_name(pins.north_msg_type), pins.north_msg_addr);
        if (model.expected.size() == 0) begin
          fail($sformatf("%s arrived, but the model expects no message", where));
@@ -809,7 +809,7 @@
          return;
        end
        expect_message = model.expected.pop_front();
-@@ -833,7 +839,11 @@
+@@ -839,7 +845,11 @@
                           line_difference(pins.north_msg_line, expect_message.line)));
          if (pins.north_msg_snap != 1'b0)
            fail($sformatf("%s: north_msg_snap is 1, must be 0", where));
@@ -821,7 +821,7 @@
          if (pins.north_msg_op != 4'd0)
            fail($sformatf("%s: north_msg_op %0d, must be 0", where, pins.north_msg_op));
          if (pins.north_msg_line != '0)
-@@ -843,7 +853,7 @@
+@@ -849,7 +859,7 @@
        end
  
        agent.take(pins.north_msg_type, pins.north_msg_addr, pins.north_msg_op, pins.north_msg_line, pins.north_msg_snap,
@@ -830,7 +830,7 @@
      endfunction
  
      function void check_response(pins_t pins);
-@@ -865,6 +875,9 @@
+@@ -871,6 +881,9 @@
          else if (read.golden_known && pins.south_rsp_line != read.golden)
            fail($sformatf("response to the read of line %h (tag %0d) differs from the accumulated updates:%s",
                           read.line_address, read.tag, line_difference(pins.south_rsp_line, read.golden)));
@@ -840,7 +840,7 @@
  
          latency = int'(cycle - read.home_cycle);
          merges++;
-@@ -879,9 +892,10 @@
+@@ -885,9 +898,10 @@
                             read.line_address, latency, MERGE_LIMIT));
          end
        end
@@ -854,7 +854,7 @@
        slice.responses++;
        slice.remove(read);
        if (read.snap >= 0 && agent.snap_owner[read.snap] == read)
-@@ -898,6 +912,7 @@
+@@ -904,6 +918,7 @@
  
        cycle++;
        report.cycle = cycle;
@@ -862,7 +862,7 @@
  
        if (pins.reset_now)
          cycles_since_release = 0;
-@@ -983,11 +998,8 @@
+@@ -994,11 +1009,8 @@
        if (pins.north_msg_valid) begin
          if (!pins.north_link_up)
            fail($sformatf("%s for line %h while north_link_up is low", message_name(pins.north_msg_type), pins.north_msg_addr));
@@ -875,7 +875,7 @@
        end
  
        // Home line and credit driven at this edge
-@@ -1007,11 +1019,8 @@
+@@ -1018,11 +1030,8 @@
        if (pins.south_rsp_valid) begin
          if (!pins.south_link_up)
            fail($sformatf("south_rsp_valid (tag %0d) while south_link_up is low", pins.south_rsp_tag));

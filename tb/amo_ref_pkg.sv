@@ -376,24 +376,50 @@ package amo_ref_pkg;
       return -1;
     endfunction
 
-    // Tag lookup, which counts and drops a way with bad parity
+    // An invalidated entry is written as zero
+    function void clear_entry(int set, int way);
+      valid[set][way]      = 1'b0;
+      tag[set][way]        = 34'd0;
+      op[set][way]         = 4'd0;
+      parity_bad[set][way] = 1'b0;
+    endfunction
+
+    // Tag lookup, which counts and drops every way with bad parity. The
+    // block checks both ways at each slot, so an invalid way counts as well.
     function int lookup(int set, bit [33:0] line_tag);
       int hit;
       hit = -1;
       for (int v = 0; v < WAYS; v++) begin
-        if (!valid[set][v])
-          continue;
         if (parity_bad[set][v]) begin
           count_parity();
-          mark_lost({tag[set][v], 8'(set)});
-          valid[set][v]      = 1'b0;
-          parity_bad[set][v] = 1'b0;
+          if (valid[set][v])
+            mark_lost({tag[set][v], 8'(set)});
+          clear_entry(set, v);
           continue;
         end
-        if (tag[set][v] == line_tag)
+        if (valid[set][v] && tag[set][v] == line_tag)
           hit = v;
       end
       return hit;
+    endfunction
+
+    // Stored tag entry: tag, valid, operator and even parity over all three
+    function word_t tag_entry(int set, int way);
+      bit parity;
+      parity = (^{op[set][way], valid[set][way], tag[set][way]}) ^ parity_bad[set][way];
+      return {24'd0, parity, op[set][way], valid[set][way], tag[set][way]};
+    endfunction
+
+    // Upset of a stored tag entry. Bits above the parity bit are not modelled.
+    function void upset_tag(int set, int way, word_t flips);
+      word_t entry;
+      entry = tag_entry(set, way) ^ flips;
+      if (valid[set][way] && flips[39:0] != 40'd0)
+        mark_lost({tag[set][way], 8'(set)});
+      tag[set][way]        = entry[33:0];
+      valid[set][way]      = entry[34];
+      op[set][way]         = entry[38:35];
+      parity_bad[set][way] = ^entry[39:0];
     endfunction
 
     // Bits flipped in the array since the word was written: one is corrected,
@@ -604,7 +630,7 @@ package amo_ref_pkg;
       hit = lookup(set, line[41:8]);
       if (hit >= 0) begin
         expect_message(MSG_ACK_DATA, line, op[set][hit], read_line(set, hit, forwarded(set, hit)), null);
-        valid[set][hit] = 1'b0;
+        clear_entry(set, hit);
       end else begin
         expect_message(MSG_ACK_EMPTY, line, 4'd0, '0, null);
       end

@@ -183,7 +183,7 @@ module amo_tb;
       "idle":       watchdog_cycles = 5000;
       "core_reset": watchdog_cycles = 14000;
       "apb_reset":  watchdog_cycles = 14000;
-      "upsets":     watchdog_cycles = 20000;
+      "upsets":     watchdog_cycles = 120000;
       default:      watchdog_cycles = 9000;
     endcase
     env = new(seed);

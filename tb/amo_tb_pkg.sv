@@ -27,6 +27,10 @@ package amo_tb_pkg;
   localparam realtime   APB_PERIOD     = 5.0;
   localparam realtime   APB_SAMPLE     = 1.25;
 
+  localparam int        STREAM_SETS      = 8;
+  localparam int        STREAM_FIRST_SET = 40;
+  localparam word_t     TAG_PARITY_FLIP  = 64'd1 << 39;
+
   // ----------------------------------------------------------------------
   // Port samples and requests
   // ----------------------------------------------------------------------
@@ -1030,6 +1034,12 @@ package amo_tb_pkg;
   // Test sequences
   // ----------------------------------------------------------------------
 
+  typedef enum int {
+    SLOT_SINGLE,
+    SLOT_DOUBLE,
+    SLOT_PARITY
+  } error_slot_t;
+
   // Timed helpers are class tasks because the simulator inlines module tasks
   // into every process that calls them.
   class bench_sequencer;
@@ -1041,6 +1051,8 @@ package amo_tb_pkg;
     event           apb_sampled;
     int             upsets_posted;
     int             lanes;
+    bit [3:0]       stream_op[STREAM_SETS];
+    int             stream_slots;
 
     function new(amo_environment env_in, apb_master apb_in, string test_name_in, int seed_in);
       env           = env_in;
@@ -1049,6 +1061,9 @@ package amo_tb_pkg;
       seed          = seed_in;
       upsets_posted = 0;
       lanes         = 8;
+      stream_slots  = 0;
+      foreach (stream_op[i])
+        stream_op[i] = 4'd0;
       amo_fault_pkg::clear();
     endfunction
 
@@ -1204,6 +1219,11 @@ package amo_tb_pkg;
       post_upset($sformatf("*u_check_way%0d.u_ram", way), set, flips);
       for (int w = 0; w < WORDS; w++)
         env.model.upset(set, way, w, 64'd0, flips[8*w +: 8]);
+    endfunction
+
+    function void upset_tag(int set, int way, word_t flips);
+      post_upset($sformatf("*u_tag_way%0d.u_ram", way), set, flips);
+      env.model.upset_tag(set, way, flips);
     endfunction
 
     function void expect_landed(string where);
@@ -1733,7 +1753,8 @@ package amo_tb_pkg;
     endtask
 
     // ----------------------------------------------------------------------
-    // Run upsets: stored-word errors at every bit of every column
+    // Run upsets: stored-word errors at every bit of every column, and the
+    // error counters at their limit
     // ----------------------------------------------------------------------
 
     function void fill_line(line_address_t line, int delay = 0);
@@ -1847,8 +1868,141 @@ package amo_tb_pkg;
       expect_landed("upsets, eviction");
       check_registers("upsets, eviction");
 
+      saturate_counters();
+
       conserve("upsets");
       check_registers("upsets, end");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Error counters at their limit
+    // ----------------------------------------------------------------------
+
+    // Every bit of the counters, and the zero bits above them
+    task expect_counters(string where);
+      apb_expect(REG_ECC_CORR,   32'(env.model.corrected),     32'hFFFF_FFFF, {where, ": ECC_CORR"});
+      apb_expect(REG_ECC_UNCORR, 32'(env.model.uncorrected),   32'hFFFF_FFFF, {where, ": ECC_UNCORR"});
+      apb_expect(REG_TAG_PARITY, 32'(env.model.parity_errors), 32'hFFFF_FFFF, {where, ": TAG_PARITY"});
+    endtask
+
+    function void expect_model(string name, int counted, int expected, string where);
+      if (counted != expected)
+        env.fail($sformatf("%s: the model counted %0d for %s, the sequence was to reach %0d", where, counted, name, expected));
+    endfunction
+
+    function int slots_to_limit(int counted, int per_slot);
+      return (COUNTER_LIMIT - counted + per_slot - 1) / per_slot;
+    endfunction
+
+    // Line line_of(s, 1) of each stream set is placed in way 0, way 1 stays invalid
+    task stream_setup();
+      for (int i = 0; i < STREAM_SETS; i++)
+        issue_update(line_of(STREAM_FIRST_SET + i, 1), 0, 1'b0, stream_op[i], env.slice.random.next());
+      wait_quiet("counters, stream lines placed");
+    endtask
+
+    // One update per slot, the stream sets in turn. A single or double slot
+    // flips one or two bits in every check field of way 0 and the parity bit
+    // of the invalid way 1, then changes the operator, so the eviction
+    // decodes eight words (+8) and the lookup finds one bad way (+1). A
+    // parity slot flips the parity bit of both ways (+2) and allocates way 0
+    // again. The upsets of a slot are posted once the request ahead of it is
+    // on the port. At most three requests then wait ahead of it, so the last
+    // slot on its set, eight requests back, has written its tag and check
+    // words, and the upsets land after those writes and before its lookup.
+    task error_slots(error_slot_t kind, int count);
+      int            index;
+      int            set;
+      int            bit_index;
+      bit [7:0]      field;
+      line_address_t line;
+
+      for (int k = 0; k < count; k++) begin
+        while (env.slice.script.size() > 0)
+          cycles(1);
+
+        index     = stream_slots % STREAM_SETS;
+        set       = STREAM_FIRST_SET + index;
+        line      = line_of(set, 1);
+        bit_index = (stream_slots / STREAM_SETS) % 8;
+        case (kind)
+          SLOT_SINGLE: field = 8'd1 << bit_index;
+          SLOT_DOUBLE: field = (8'd1 << bit_index) | (8'd1 << ((bit_index + 3) % 8));
+          default:     field = 8'd0;
+        endcase
+
+        if (kind == SLOT_PARITY) begin
+          upset_tag(set, 0, TAG_PARITY_FLIP);
+          upset_tag(set, 1, TAG_PARITY_FLIP);
+        end else begin
+          upset_check(set, 0, {8{field}});
+          upset_tag(set, 1, TAG_PARITY_FLIP);
+          stream_op[index] = (stream_op[index] == 4'd0) ? 4'd3 : 4'd0;
+        end
+        issue_update(line, bit_index, 1'b0, stream_op[index], env.slice.random.next());
+        stream_slots++;
+      end
+      wait_quiet($sformatf("counters, %0d slots", count));
+    endtask
+
+    // Each counter is driven to 0xFFFF, held there by more events, cleared by
+    // a write of a nonzero value and counted again. The single and double
+    // slots add to TAG_PARITY as well, so the parity slots come last. The
+    // block is quiet at each clearing write, so no event falls in its cycle.
+    task saturate_counters();
+      int slots;
+
+      stream_setup();
+
+      // ECC_CORR
+      slots = slots_to_limit(env.model.corrected, 8);
+      error_slots(SLOT_SINGLE, slots);
+      expect_model("ECC_CORR", env.model.corrected, COUNTER_LIMIT, "counters, single errors");
+      expect_counters($sformatf("counters, %0d single error slots", slots));
+      $display("counters: %0d single error slots bring ECC_CORR to %0d in the model at cycle %0d", slots, env.model.corrected, env.cycle);
+      error_slots(SLOT_SINGLE, 4);
+      expect_counters("counters, ECC_CORR held at its limit");
+
+      // ECC_UNCORR
+      slots = slots_to_limit(env.model.uncorrected, 8);
+      error_slots(SLOT_DOUBLE, slots);
+      expect_model("ECC_UNCORR", env.model.uncorrected, COUNTER_LIMIT, "counters, double errors");
+      expect_counters($sformatf("counters, %0d double error slots", slots));
+      $display("counters: %0d double error slots bring ECC_UNCORR to %0d in the model at cycle %0d", slots, env.model.uncorrected, env.cycle);
+      error_slots(SLOT_DOUBLE, 4);
+      expect_counters("counters, ECC_UNCORR held at its limit");
+
+      // TAG_PARITY
+      slots = slots_to_limit(env.model.parity_errors, 2);
+      error_slots(SLOT_PARITY, slots);
+      expect_model("TAG_PARITY", env.model.parity_errors, COUNTER_LIMIT, "counters, parity errors");
+      expect_counters($sformatf("counters, %0d parity slots", slots));
+      $display("counters: %0d parity slots bring TAG_PARITY to %0d in the model at cycle %0d", slots, env.model.parity_errors, env.cycle);
+      error_slots(SLOT_PARITY, 4);
+      expect_counters("counters, TAG_PARITY held at its limit");
+      check_registers("counters, all three at their limit");
+      expect_landed("counters, at their limit");
+
+      // Clear by writes of any value
+      apb_write(REG_ECC_CORR, 32'h0000_FFFF);
+      env.model.corrected = 0;
+      expect_counters("counters, ECC_CORR cleared");
+      apb_write(REG_ECC_UNCORR, 32'h8000_0001);
+      env.model.uncorrected = 0;
+      expect_counters("counters, ECC_UNCORR cleared");
+      apb_write(REG_TAG_PARITY, 32'h1234_5678);
+      env.model.parity_errors = 0;
+      expect_counters("counters, TAG_PARITY cleared");
+
+      // Counting again
+      error_slots(SLOT_SINGLE, 3);
+      error_slots(SLOT_DOUBLE, 2);
+      error_slots(SLOT_PARITY, 5);
+      expect_model("ECC_CORR", env.model.corrected, 24, "counters, after the clears");
+      expect_model("ECC_UNCORR", env.model.uncorrected, 16, "counters, after the clears");
+      expect_model("TAG_PARITY", env.model.parity_errors, 15, "counters, after the clears");
+      expect_counters("counters, counting after the clears");
+      expect_landed("counters, after the clears");
     endtask
 
     // ----------------------------------------------------------------------
