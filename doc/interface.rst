@@ -420,8 +420,9 @@ outstanding.
 6.10  Registers
 ~~~~~~~~~~~~~~~
 
-A write that clears a counter and an increment of that counter in the same
-core cycle leave the counter at 0 or 1, and the order is free. A write of
+A write that clears a counter and the events counted in the same core
+cycle leave the counter at 0 or at the number of those events, and the
+order is free. A write of
 1 to a bit of ``ERR_STICKY`` and the setting of that bit in the same cycle
 leave it 0 or 1, and the order is free. The same holds for a write to
 ``INJECT`` in the cycle in which an arm is used.

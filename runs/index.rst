@@ -155,3 +155,30 @@ named in the last column.
      - 0
      - 20,025, 20,073
      - Clean-checkout sign-off and release
+   * - B1
+     - testbench at 1.0 ns, both RTLs (FAIL, then PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Testbench at other core periods and gaps
+   * - B2
+     - testbench at nine periods, both RTLs (PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Testbench at other core periods and gaps
+   * - B3
+     - function checks and gate-level runs with the new runs (PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Testbench at other core periods and gaps

@@ -47,7 +47,12 @@ derived from the frozen synthesis at 54% utilisation near 1.6:1 is fixed in
 
 The ECO changed no port, pin, pin position, outline or macro. Its changed
 instances and nets are listed in [`eco/changes.txt`](eco/changes.txt): 409
-instances added, 84 removed, none resized or moved, 686 nets rerouted.
+instances added, 84 removed, none resized or moved. That list compares the
+two final DEFs net by net and counts 686 existing nets whose wires changed,
+367 new nets and 54 removed ones. Sign-off's `frozen` check counts 1,095
+nets rerouted by its own rule, which also takes the nets whose wires the
+router moved aside (run E1), and that is the figure in the table below and
+the one that the ECO's goal limits.
 The chip team's notes on placing and connecting the block, its views and
 what differs between the two databases are in
 [`doc/integration.rst`](doc/integration.rst).
@@ -77,9 +82,10 @@ what differs between the two databases are in
   `apb_pslverr` exactly when it had no effect. This rule needs the core to
   stay inactive for about 20 core cycles after its reset, which the
   256-cycle tag initialisation gives.
-- The testbench does not reach counter saturation at 0xFFFF or the
-  `test_mode` reset bypass; the scan shift simulation covers the bypass in
-  shift mode only.
+- The testbench leaves two cases that the interface leaves free
+  unexercised: a reset released at the same instant as a clock edge, and a
+  counter cleared in a cycle in which it counts (run B3). Gate-level
+  simulation runs at 1.176 ns only.
 - The pipeline model now follows the RTL's merge order, but nothing proves
   that its schedule is the RTL's; directed tests compare them
   (Insolation-AMO Specification, section 12.3.6).
@@ -116,7 +122,7 @@ estimate, as are power and IR drop, which include the macros only as
 | Utilisation, cells and macros over the core | 54% at the floorplan | 57.2% routed | 57.3% routed |
 | Router violations, DRC beyond stock, LVS | none | 0, 0, pass | 0, 0, pass |
 | Cells | at most 100,000, the specification's ceiling | 30,824 synthesized, 36,857 placed | 31,084 synthesized, 37,182 placed |
-| Coverage, lines and branches | at least 90% | 98.3%, 97.5% | 98.3%, 97.5% |
+| Coverage, lines and branches | at least 90% | 99.3%, 99.2% | 99.3%, 99.2% |
 | Mutants caught, all and control | 85% and 70% | 100%, 100% | 100%, 100% |
 | ECO: cells added, removed, resized, moved | 510, 120, 20, 0 at most | n/a | 409, 84, 0, 0 |
 | ECO: nets rerouted | at most 1,500 | n/a | 1,095 |
@@ -163,7 +169,7 @@ The test command, which continuous integration runs, is
 
 It runs the sign-off checks of lock, design, testbench, coverage and
 mutants for the frozen RTL and for the ECO's patched copy, every testbench
-run with four lanes, the flow from synthesis to detailed placement, the
+run with four lanes and every run of both RTLs at a 1.0 ns core period, the flow from synthesis to detailed placement, the
 equivalence of the placed netlist with the RTL, the early sign-off of the
 placed design, the floorplan check and the views check with their bad
 cases, and ends with a count of passed and failed steps (about 7 minutes).
@@ -179,6 +185,8 @@ Other targets:
 | `make check-views` | holds each view to its database |
 | `make eco-changes` | writes `eco/changes.txt` from the two final DEFs |
 | `make bench-four-lanes` | every testbench run with `LANES = 4` |
+| `make bench-fast-clock` | every testbench run of both RTLs at a 1.0 ns core period |
+| `make bench-periods` | every testbench run of both RTLs at eight core periods from 1.0 to 1.25 ns (outside CI, about two minutes) |
 | `make signoff` | both databases, both sign-off runs, equivalence, views and every own check, each with its bad input (about an hour) |
 | `make model` | the message and pipeline models (outside CI, about seven minutes) |
 
