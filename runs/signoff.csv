@@ -1,6 +1,6 @@
 name,figure,value
-amo,bench_idle_end_ns,3897.6
-amo,bench_idle_start_ns,369.6
+amo,bench_idle_end_ns,3898.7
+amo,bench_idle_start_ns,370.7
 amo,bench_read_merge_cycles,4
 amo,bench_update_interval_cycles,2
 amo,bench_workload_end_ns,5401.7
@@ -18,8 +18,8 @@ amo,setup_slack_ns,0.041276
 amo,synth_cells,30824
 amo,timed_endpoints,38524
 amo,wire_length_um,428687
-amo-eco,bench_idle_end_ns,3897.6
-amo-eco,bench_idle_start_ns,369.6
+amo-eco,bench_idle_end_ns,3898.7
+amo-eco,bench_idle_start_ns,370.7
 amo-eco,bench_read_merge_cycles,4
 amo-eco,bench_update_interval_cycles,2
 amo-eco,bench_workload_end_ns,5401.7
