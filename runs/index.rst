@@ -182,3 +182,21 @@ named in the last column.
      - n/a
      - n/a
      - Testbench at other core periods and gaps
+   * - C2
+     - clean checkout, both databases (PASS, PASS)
+     - +41.3, +31.8
+     - 0
+     - +1.0, +1.5
+     - 0
+     - 0
+     - 20,025, 20,073
+     - Clean-checkout sign-off and release
+   * - R2
+     - release runs, both databases (PASS, PASS)
+     - +41.3, +31.8
+     - 0
+     - +1.0, +1.5
+     - 0
+     - 0
+     - 20,025, 20,073
+     - Clean-checkout sign-off and release

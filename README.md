@@ -19,7 +19,7 @@ makes it from the flow's own picture).
 
 ## Status
 
-**Release 1.0.** The block is handed over as two databases with one
+**Release 1.0.1.** The block is handed over as two databases with one
 outline, pin map and power grid:
 
 - the frozen database (`make final`), the signed-off design of the frozen
@@ -27,13 +27,19 @@ outline, pin map and power grid:
 - the ECO database (`make eco`), the frozen database with the late change
   that poisons uncorrectable words, taken as a scripted ECO.
 
-One `make signoff` from a fresh clone of commit `32e9841` rebuilt both
-databases from committed files and gave **SIGNOFF PASS** for
-`signoff/amo.toml` and for `signoff/amo_eco.toml`, with every own check
-passing and refusing its bad input (run C1). Both
-configurations then passed `signoff run --release` (run R1). The figures
-below come from those runs, whose layouts are the same, byte for byte, as
-those of runs W3 and E1.
+Release 1.0.1 corrects the testbench and leaves the RTL and both
+databases as they were in release 1.0. The bench now passes every run of
+both RTLs at any core period from 1.0 to 1.25 ns (CI runs them at 1.0 ns),
+and it brings the three error counters to 0xFFFF and tests the `test_mode`
+reset bypass (runs B1 to B3). One `make signoff` from a fresh clone of
+commit `be8eb82` rebuilt both databases from committed files and gave
+**SIGNOFF PASS** for `signoff/amo.toml` and for `signoff/amo_eco.toml`,
+with every own check passing and refusing its bad input (run C2). Both
+configurations then passed `signoff run --release` at commit `388db34`
+(run R2). The final DEFs are the same, byte for byte, as those of release
+1.0 (run C1), and the GDS files differ from them only in the writer's time
+stamps. The figures below come from runs C2 and R2, and equal those of C1
+but for the testbench's coverage.
 
 RTL is frozen at commit `6bc1d29`, and `rtl/` has not changed since: the
 late change is a patch in `eco/` that make applies to a copy. The outline
@@ -104,7 +110,7 @@ macros rests on their typical-only view, derated by 10%, so it is an
 estimate, as are power and IR drop, which include the macros only as
 1.2 mW each.
 
-| Target | Limit | Frozen (C1) | ECO (C1) |
+| Target | Limit | Frozen (C2) | ECO (C2) |
 |---|---|---|---|
 | Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.176 ns | +41.3 ps | +31.8 ps |
 | Setup, shift, SS | slack >= 0 at 10 ns | +397.6 ps | +398.2 ps |
