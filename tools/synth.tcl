@@ -36,7 +36,11 @@ set read_options {}
 foreach parameter $parameters { lappend read_options -parameter $parameter }
 foreach folder $includes { lappend read_options -include $folder }
 read_rtl -top amo {*}$read_options $files
-read_sdc -read_dir /opt/signoff constraints/amo_func.sdc
+set sdc_file constraints/amo_func.sdc
+if {[info exists ::env(FUNC_SDC)]} {
+    set sdc_file $::env(FUNC_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Port budgets count from the mean clock arrival at the registers, so the
 # depth of the clock tree is charged neither to outputs nor to inputs.
