@@ -8,7 +8,7 @@ source flow/common.tcl
 open_stage_corners place
 read_timing
 set block [ord::get_db_block]
-file mkdir build/cts
+file mkdir $build_dir/cts
 
 proc microns {dbu} {
     return [ord::dbu_to_microns $dbu]
@@ -155,7 +155,7 @@ proc tree_sinks {net level} {
     return $sinks
 }
 
-utl::teeFileBegin build/cts/clock_gates.rpt
+utl::teeFileBegin $build_dir/cts/clock_gates.rpt
 puts [format "%-52s %6s %7s %15s" gate sinks levels "delay below ps"]
 foreach gate [concat $branch_gates {*}[dict values $leaf_gates]] {
     set start [get_property [get_pins [$gate getName]/[[[$gate findITerm CLK] getMTerm] getName]] arrival_max_rise]
@@ -191,7 +191,7 @@ foreach pin $macro_inputs {
         set worst $slack
     }
 }
-utl::teeFileBegin build/cts/macro_hold.rpt
+utl::teeFileBegin $build_dir/cts/macro_hold.rpt
 puts [format "macro inputs %d, failing hold %d, worst hold slack %.1f ps (the fast corner binds)" \
     [llength $macro_inputs] $failing $worst]
 report_checks -path_delay min -scenes fast -to $macro_inputs -group_path_count 5 -digits 1
@@ -204,10 +204,10 @@ utl::teeFileEnd
 repair_timing -setup -setup_margin $setup_margin
 
 set cells_before [llength [$block getInsts]]
-report_hold_endpoints build/cts/hold_before.rpt $hold_report_limit
+report_hold_endpoints $build_dir/cts/hold_before.rpt $hold_report_limit
 set hold_round_margin $placed_hold_margin
 source tools/hold_repair.tcl
-report_hold_endpoints build/cts/hold_after.rpt $hold_report_limit
+report_hold_endpoints $build_dir/cts/hold_after.rpt $hold_report_limit
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 detailed_placement
@@ -222,7 +222,7 @@ check_supplies
 estimate_parasitics -placement
 check_constraints
 
-utl::teeFileBegin build/cts/timing_summary.rpt
+utl::teeFileBegin $build_dir/cts/timing_summary.rpt
 report_corners cts
 report_clock_latency -scenes slow -digits 1
 report_clock_latency -scenes fast -digits 1
@@ -232,4 +232,4 @@ report_cell_usage
 utl::teeFileEnd
 
 save_stage cts
-write_verilog -remove_cells $tap_cell build/cts/$design.v
+write_verilog -remove_cells $tap_cell $build_dir/cts/$design.v

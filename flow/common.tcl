@@ -21,7 +21,7 @@ proc read_views {} {
 
 proc open_stage {stage} {
     read_libraries
-    read_db build/$stage/$::design.odb
+    read_db $::build_dir/$stage/$::design.odb
 }
 
 # Slow corner for setup and fast corner for hold, both in one session
@@ -32,13 +32,13 @@ proc open_stage_corners {stage} {
             read_liberty -corner $corner $lib
         }
     }
-    read_db build/$stage/$::design.odb
+    read_db $::build_dir/$stage/$::design.odb
 }
 
 proc save_stage {stage} {
-    file mkdir build/$stage
-    write_db build/$stage/$::design.odb
-    write_def build/$stage/$::design.def
+    file mkdir $::build_dir/$stage
+    write_db $::build_dir/$stage/$::design.odb
+    write_def $::build_dir/$stage/$::design.def
 }
 
 # ----------------------------------------------------------------------
@@ -134,8 +134,8 @@ proc check_supplies {} {
 # folder, and the worst slack of each path group and the limits to the log.
 proc report_corners {stage} {
     report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
-        -fields {slew capacitance fanout} -digits 1 > build/$stage/timing_setup.rpt
-    report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > build/$stage/timing_hold.rpt
+        -fields {slew capacitance fanout} -digits 1 > $::build_dir/$stage/timing_setup.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $::build_dir/$stage/timing_hold.rpt
     report_checks -path_delay max -scenes slow -format slack_only -digits 1
     report_checks -path_delay min -scenes fast -format slack_only -digits 1
     report_tns -max -digits 1

@@ -32,12 +32,12 @@ check_supplies
 estimate_parasitics -placement
 check_constraints
 
-file mkdir build/place
+file mkdir $build_dir/place
 report_checks -path_delay max -group_path_count 10 -sort_by_slack \
-    -fields {slew capacitance fanout} -digits 1 > build/place/timing_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > build/place/timing_hold.rpt
+    -fields {slew capacitance fanout} -digits 1 > $build_dir/place/timing_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/place/timing_hold.rpt
 
-utl::teeFileBegin build/place/timing_summary.rpt
+utl::teeFileBegin $build_dir/place/timing_summary.rpt
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
@@ -47,4 +47,4 @@ utl::teeFileEnd
 
 save_stage place
 # Taps carry no logic and have no timing view, so the netlist leaves them out.
-write_verilog -remove_cells $tap_cell build/place/$design.v
+write_verilog -remove_cells $tap_cell $build_dir/place/$design.v

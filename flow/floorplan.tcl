@@ -6,7 +6,7 @@ source flow/settings.tcl
 source flow/common.tcl
 
 read_views
-read_verilog build/synth/$design.v
+read_verilog $build_dir/synth/$design.v
 link_design $design
 set block [ord::get_db_block]
 

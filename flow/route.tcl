@@ -9,7 +9,7 @@ open_stage_corners cts
 set ::clock_tree_built 1
 read_timing
 set block [ord::get_db_block]
-file mkdir build/route
+file mkdir $build_dir/route
 
 proc microns {dbu} {
     return [ord::dbu_to_microns $dbu]
@@ -21,7 +21,7 @@ proc microns {dbu} {
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_report_file build/route/congestion.rpt
+global_route -congestion_report_file $build_dir/route/congestion.rpt
 
 # ----------------------------------------------------------------------
 # Congestion and density by band
@@ -124,7 +124,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-utl::teeFileBegin build/route/congestion_bands.rpt
+utl::teeFileBegin $build_dir/route/congestion_bands.rpt
 puts [format "%-9s %11s %11s %7s %9s %11s %8s" band capacity usage "use %" overflow "free um2" "cells %"]
 foreach name {north middle south channels macros} {
     puts [format "%-9s %11.0f %11.0f %7.1f %9.0f %11.0f %8.1f" $name $band($name,capacity) $band($name,usage) \
@@ -146,10 +146,10 @@ global_route -start_incremental
 repair_limits
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-report_hold_endpoints build/route/hold_before.rpt $hold_report_limit
+report_hold_endpoints $build_dir/route/hold_before.rpt $hold_report_limit
 set hold_round_margin $routed_hold_margin
 source tools/hold_repair.tcl
-report_hold_endpoints build/route/hold_after.rpt $hold_report_limit
+report_hold_endpoints $build_dir/route/hold_after.rpt $hold_report_limit
 detailed_placement
 global_route -end_incremental
 
@@ -172,9 +172,9 @@ if {[sta::worst_slack -max] < -0.02 * $period} {
 repair_antennas -jumper_only
 check_antennas
 
-detailed_route -output_drc build/route/drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1
 
-set report [open build/route/drc.rpt]
+set report [open $build_dir/route/drc.rpt]
 set violations [regexp -all {violation type} [read $report]]
 close $report
 puts "router violations $violations"
@@ -190,7 +190,7 @@ check_supplies
 
 # The extraction below drops the router's patches, so the database is saved first.
 save_stage route
-write_verilog -remove_cells [concat $tap_cell $fill_cells] build/route/$design.v
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $build_dir/route/$design.v
 
 # ----------------------------------------------------------------------
 # Routed timing, slow corner setup and fast corner hold
@@ -198,11 +198,11 @@ write_verilog -remove_cells [concat $tap_cell $fill_cells] build/route/$design.v
 
 # The port budgets are read again, to count from the mean arrival on extracted wires.
 extract_parasitics -ext_model_file $extraction_rules
-write_spef build/route/$design.spef
-read_spef build/route/$design.spef
+write_spef $build_dir/route/$design.spef
+read_spef $build_dir/route/$design.spef
 read_timing
 
-utl::teeFileBegin build/route/timing_summary.rpt
+utl::teeFileBegin $build_dir/route/timing_summary.rpt
 report_corners route
 puts "router violations $violations"
 report_design_area
@@ -210,5 +210,5 @@ report_cell_usage
 utl::teeFileEnd
 
 if {$violations > 0} {
-    error "$violations router violations remain, listed in build/route/drc.rpt"
+    error "$violations router violations remain, listed in $build_dir/route/drc.rpt"
 }

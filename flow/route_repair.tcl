@@ -7,11 +7,11 @@ source flow/common.tcl
 
 # Wires first, so that the port budgets count from the mean arrival on them
 open_stage_corners route
-read_spef build/route/$design.spef
+read_spef $build_dir/route/$design.spef
 set ::clock_tree_built 1
 read_timing
 set block [ord::get_db_block]
-file mkdir build/repair
+file mkdir $build_dir/repair
 
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
@@ -32,10 +32,10 @@ if {$setup_slack < 0 || $hold_slack < $routed_hold_floor} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
-    report_hold_endpoints build/repair/hold_before.rpt $hold_report_limit
+    report_hold_endpoints $build_dir/repair/hold_before.rpt $hold_report_limit
     set hold_round_margin $routed_hold_margin
     source tools/hold_repair.tcl
-    report_hold_endpoints build/repair/hold_after.rpt $hold_report_limit
+    report_hold_endpoints $build_dir/repair/hold_after.rpt $hold_report_limit
     detailed_placement
 
     set touched [dict create]
@@ -59,12 +59,12 @@ if {$setup_slack < 0 || $hold_slack < $routed_hold_floor} {
     puts "[dict size $touched] nets routed again"
 
     global_route -end_incremental
-    detailed_route -output_drc build/repair/drc.rpt -verbose 1
-    set report [open build/repair/drc.rpt]
+    detailed_route -output_drc $build_dir/repair/drc.rpt -verbose 1
+    set report [open $build_dir/repair/drc.rpt]
     set violations [regexp -all {violation type} [read $report]]
     close $report
     if {$violations > 0} {
-        error "$violations router violations remain after the repair round, listed in build/repair/drc.rpt"
+        error "$violations router violations remain after the repair round, listed in $build_dir/repair/drc.rpt"
     }
     filler_placement $fill_cells
     global_connect
@@ -80,11 +80,11 @@ save_stage repair
 # ----------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $extraction_rules
-write_spef build/repair/$design.spef
-read_spef build/repair/$design.spef
+write_spef $build_dir/repair/$design.spef
+read_spef $build_dir/repair/$design.spef
 read_timing
 
-utl::teeFileBegin build/repair/timing_summary.rpt
+utl::teeFileBegin $build_dir/repair/timing_summary.rpt
 report_corners repair
 report_design_area
 report_cell_usage

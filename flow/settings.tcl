@@ -12,6 +12,12 @@ set lef_dir             $platform_dir/lef
 set lib_dir             $platform_dir/lib/NLDM
 set func_sdc            $::env(FUNC_SDC)
 
+# Stage databases go under build/, or under a speed grade's own folder
+set build_dir           build
+if {[info exists ::env(LAYOUT_BUILD)]} {
+    set build_dir       $::env(LAYOUT_BUILD)
+}
+
 set tech_lef            $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs           [list \
                             $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -168,3 +174,12 @@ foreach flavour {R L SL} {
     lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 set extraction_rules    $platform_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------
+
+# A speed grade overrides some of the values above in a file of its own
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}
