@@ -28,7 +28,7 @@ LAYOUT_HOOKS := tools/clock_tree.tcl tools/hold_repair.tcl tools/eco_netlist.tcl
 
 # A stamp is rewritten only when the content of its inputs changes, so a fresh
 # checkout, whose files all look new, redoes nothing.
-synth_inputs     = $(sort $(filter-out $(LAYOUT_HOOKS),$(wildcard design.json rtl/*.sv rtl/*.svh constraints/*.sdc tools/*.tcl))) tools/tools.mk
+synth_inputs     = $(sort $(filter-out $(LAYOUT_HOOKS) constraints/amo_fast_%,$(wildcard design.json rtl/*.sv rtl/*.svh constraints/*.sdc tools/*.tcl))) tools/tools.mk
 outline_inputs   = scripts/outline flow/settings.tcl
 floorplan_inputs = $(FLOW) flow/floorplan.tcl $(OUTLINE)
 pdn_inputs       = $(FLOW) flow/pdn.tcl
@@ -319,3 +319,4 @@ include model/model.mk
 include scripts/checks.mk
 include tb/tb.mk
 include eco/eco.mk
+include fast/fast.mk

@@ -12,7 +12,7 @@ include eco/patch.mk
 # ----------------------------------------------------------------------
 # Stamps
 # ----------------------------------------------------------------------
-eco_synth_inputs  = $(ECO)/design.json $(sort $(wildcard $(ECO)/rtl/*.sv)) $(filter-out $(LAYOUT_HOOKS),$(wildcard constraints/*.sdc tools/*.tcl)) tools/tools.mk
+eco_synth_inputs  = $(ECO)/design.json $(sort $(wildcard $(ECO)/rtl/*.sv)) $(filter-out $(LAYOUT_HOOKS) constraints/amo_fast_%,$(wildcard constraints/*.sdc tools/*.tcl)) tools/tools.mk
 eco_chains_inputs = $(FLOW) flow/eco_chains.tcl
 eco_scan_inputs   = scripts/eco_scan_netlist
 eco_place_inputs  = $(ECO_FLOW) flow/eco_place.tcl tools/eco_netlist.tcl tools/eco_setup_repair.tcl $(FUNC_SDC)

@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------
+# fast.mk  Sources, synthesis and layout of the 1.0 GHz grade
+# ----------------------------------------------------------------------
+
+.PHONY: fast-sources fast-synth fast-place fast-final fast
+
+FAST          := build/fast
+FAST_SDC      := constraints/amo_fast_func.sdc
+FAST_SETTINGS := flow/fast_settings.tcl
+FAST_PATCHES  := $(wildcard fast/*.patch)
+FAST_ENV      := LAYOUT_BUILD=$(FAST) GRADE_SETTINGS=$(FAST_SETTINGS) FUNC_SDC=$(FAST_SDC)
+
+# ----------------------------------------------------------------------
+# Sources: the ECO's patches, then the grade's own
+# ----------------------------------------------------------------------
+
+fast_sources_inputs = fast/fast.mk $(ECO_PATCHES) $(FAST_PATCHES) scripts/grade_design $(FAST_SDC) \
+                      $(sort $(wildcard rtl/*.sv rtl/*.svh tb/*.sv tb/*.mk tb/models/*))
+
+fast-sources: $(FAST)/design.json
+
+$(FAST)/design.json: $(STAMPS)/fast_sources.stamp $(ECO)/design.json
+	rm -rf $(FAST)/rtl $(FAST)/tb $@
+	mkdir -p $(FAST)
+	cp -r rtl tb $(FAST)/
+	for patch in $(ECO_PATCHES) $(FAST_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 --no-backup-if-mismatch --fuzz=0 --batch --reject-file=- -d $(FAST) < $$patch || exit 1; \
+	done
+	scripts/grade_design $(ECO)/design.json $@.tmp --from-folder $(ECO) --folder $(FAST) \
+	    --clock core_clk=1.0 --sdc $(FAST_SDC)
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------
+# Synthesis at 1.0 ns, with operators built for this clock
+# ----------------------------------------------------------------------
+
+fast_synth_inputs = $(FAST)/design.json $(sort $(wildcard $(FAST)/rtl/*.sv)) $(FAST_SDC) \
+                    $(filter-out $(LAYOUT_HOOKS),$(wildcard tools/*.tcl)) tools/tools.mk
+
+$(STAMPS)/fast_synth.stamp: $(FAST)/design.json
+
+fast-synth: $(FAST)/synth/amo.v
+
+$(FAST)/synth/amo.v: $(STAMPS)/fast_synth.stamp
+	FUNC_SDC=$(FAST_SDC) DESIGN_FILE=$(FAST)/design.json $(SYNTHESIZE) $(@D)
+
+# ----------------------------------------------------------------------
+# Layout stages, on the released floorplan
+# ----------------------------------------------------------------------
+
+# Each stage takes the inputs of the released stage, with the grade's
+# constraints and settings in place of the released ones.
+fast_stage_inputs = $(subst $(FUNC_SDC),$(FAST_SDC),$($(1)_inputs)) $(FAST_SETTINGS)
+
+define fast_stage
+fast_$(1)_inputs = $$(call fast_stage_inputs,$(1))
+
+$(FAST)/$(1)/amo.odb: $(STAMPS)/fast_$(1).stamp $(3)
+	mkdir -p $$(@D)
+	{ time $(FAST_ENV) $$(PNR_SCRIPT) flow/$(2).tcl ; } 2>&1 | tee $$(@D)/$(1).log
+endef
+
+$(eval $(call fast_stage,floorplan,floorplan,$(FAST)/synth/amo.v))
+$(eval $(call fast_stage,pdn,pdn,$(FAST)/floorplan/amo.odb))
+$(eval $(call fast_stage,scan,scan_swap,$(FAST)/pdn/amo.odb))
+$(eval $(call fast_stage,gplace,global_place,$(FAST)/scan/amo.odb))
+$(eval $(call fast_stage,stitch,scan_stitch,$(FAST)/gplace/amo.odb))
+$(eval $(call fast_stage,place,detail_place,$(FAST)/stitch/amo.odb))
+$(eval $(call fast_stage,cts,clock_tree,$(FAST)/place/amo.odb))
+$(eval $(call fast_stage,route,route,$(FAST)/cts/amo.odb))
+$(eval $(call fast_stage,repair,route_repair,$(FAST)/route/amo.odb))
+$(eval $(call fast_stage,final,final,$(FAST)/repair/amo.odb))
+
+fast-place: $(FAST)/place/amo.odb
+
+$(FAST)/final/amo.gds: $(STAMPS)/gds.stamp $(FAST)/final/amo.odb
+	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(FAST)/final/amo.def \
+	    -rd lefs="$(KIT_LEFS)" -rd layouts="$(KIT_GDS)" -rd empty=fakeram_256x64 -rd gds=$@ \
+	    2>&1 | tee $(FAST)/final/gds.log
+
+fast-final: $(FAST)/final/amo.odb $(FAST)/final/amo.gds $(FAST)/final/amo.png
+
+fast: fast-final
