@@ -14,7 +14,8 @@ slow corner (SS, 0.63 V, 100 C) in the functional mode, with 5% OCV and the
 setup uncertainty of 35 ps. Before the clock tree the clocks are ideal, so
 hold figures before that stage are for information only. Area is standard
 cells plus macros as the placer reports it. Each run has a short record,
-named in the last column.
+named in the last column. Runs F1 and later are of the 1.0 GHz grade and
+are timed against its 1.0 ns period.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +201,12 @@ named in the last column.
      - 0
      - 20,025, 20,073
      - Clean-checkout sign-off and release
+   * - F1
+     - grade, clock tree (route refused, setup short)
+     - -77.7
+     - -1,154.6
+     - n/a
+     - not run
+     - not run
+     - 20,205
+     - First synthesis and placement at 1.0 ns
