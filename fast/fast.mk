@@ -82,3 +82,22 @@ $(FAST)/final/amo.gds: $(STAMPS)/gds.stamp $(FAST)/final/amo.odb
 fast-final: $(FAST)/final/amo.odb $(FAST)/final/amo.gds $(FAST)/final/amo.png
 
 fast: fast-final
+
+# ----------------------------------------------------------------------
+# Floorplan check against the released floorplan
+# ----------------------------------------------------------------------
+
+.PHONY: fast-check-floorplan fast-check-floorplan-bad
+
+fast-check-floorplan: export GRADE_SETTINGS := $(FAST_SETTINGS)
+fast-check-floorplan: $(FAST)/place/amo.odb build/floorplan/amo.odb
+	scripts/check_floorplan --released build/floorplan/amo.def $(FAST)/floorplan/amo.def $(FAST)/place/amo.def
+
+# A floorplan of another outline must be refused, so this target fails if the check passes it.
+fast-check-floorplan-bad: export GRADE_SETTINGS := $(FAST_SETTINGS)
+fast-check-floorplan-bad: build/floorplan/amo.odb
+	if scripts/check_floorplan --released build/floorplan/amo.def tests/cases/bad_floorplan.def \
+	    tests/cases/bad_floorplan.def > $(FAST)/check_floorplan_bad.log 2>&1; then \
+	    cat $(FAST)/check_floorplan_bad.log; echo "check_floorplan passed a floorplan of another outline"; exit 1; \
+	fi; \
+	grep "FAIL  released outline" $(FAST)/check_floorplan_bad.log

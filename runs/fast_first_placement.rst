@@ -47,7 +47,8 @@ The table below compares the cell counts with the ECO's synthesis.
 
 The grade costs 24 um2 of cells at synthesis. In the released core of
 35,251.5 um2 with 14,045 um2 of macros (LEF area), the utilisation at the
-floorplan reads 53.6%, and 57.0% after placement and repair.
+floorplan reads 53.95% (cells, taps and macros, by the floorplan check), and
+57.0% after placement and repair.
 
 3  Endpoints by unit
 ====================
