@@ -14,7 +14,7 @@ FAST_ENV      := LAYOUT_BUILD=$(FAST) GRADE_SETTINGS=$(FAST_SETTINGS) FUNC_SDC=$
 # Sources: the ECO's patches, then the grade's own
 # ----------------------------------------------------------------------
 
-fast_sources_inputs = fast/fast.mk $(ECO_PATCHES) $(FAST_PATCHES) scripts/grade_design $(FAST_SDC) \
+fast_sources_inputs = $(ECO_PATCHES) $(FAST_PATCHES) scripts/grade_design $(FAST_SDC) \
                       $(sort $(wildcard rtl/*.sv rtl/*.svh tb/*.sv tb/*.mk tb/models/*))
 
 fast-sources: $(FAST)/design.json
@@ -101,3 +101,28 @@ fast-check-floorplan-bad: build/floorplan/amo.odb
 	    cat $(FAST)/check_floorplan_bad.log; echo "check_floorplan passed a floorplan of another outline"; exit 1; \
 	fi; \
 	grep "FAIL  released outline" $(FAST)/check_floorplan_bad.log
+
+# ----------------------------------------------------------------------
+# Checks of the grade in continuous integration
+# ----------------------------------------------------------------------
+
+.PHONY: fast-function-checks fast-equivalence fast-equivalence-final fast-early
+
+# RTL checks of sign-off: lock, design, testbench, coverage and mutants
+fast-function-checks: fast-sources
+	signoff run signoff/amo_fast.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/fast_function
+
+# Equivalence of the placed, scan-stitched netlist with the grade's RTL
+fast-equivalence: SYNTH_STAGES := $(FAST)/synth/stages
+fast-equivalence: $(FAST)/place/amo.odb
+	DESIGN_FILE=$(FAST)/design.json $(EQUIVALENCE) $(FAST)/place/amo.v build/equivalence_fast
+
+# The same for the routed netlist
+fast-equivalence-final: SYNTH_STAGES := $(FAST)/synth/stages
+fast-equivalence-final: $(FAST)/final/amo.odb
+	DESIGN_FILE=$(FAST)/design.json $(EQUIVALENCE) $(FAST)/final/amo.v build/equivalence_fast_final
+
+# Constraints and taps of the placed grade, before routing
+fast-early: $(FAST)/place/amo.odb
+	signoff run signoff/amo_fast.toml -j $(THREADS) --early $(FAST)/place/amo.def --out build/signoff/fast_early
