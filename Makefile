@@ -128,16 +128,21 @@ views_in = $(addprefix $(1)/amo,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$
                $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
 spef_inputs  = $(FLOW) flow/spef.tcl
-modes_inputs = $(foreach mode,$(VIEW_MODES),constraints/amo_$(mode).sdc)
+modes_inputs = $(foreach mode,$(VIEW_MODES),constraints/amo_$(mode).sdc constraints/amo_fast_$(mode).sdc)
 
-views: views-frozen views-eco
+views: views-frozen views-eco views-fast
 
 # Functional constraints of the Liberty views, without set_driving_cell
 build/views/amo_views.sdc: $(STAMPS)/views.stamp
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
 
-# $(call view_set,NAME,DATABASE,FOLDER)
+build/views/amo_fast_views.sdc: $(STAMPS)/views.stamp constraints/amo_fast_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/amo_fast_func.sdc > $@
+
+# $(call view_set,NAME,DATABASE,FOLDER,CONSTRAINTS)
+# CONSTRAINTS is the prefix of the mode files in constraints/, amo_ or amo_fast_.
 define view_set
 views-$(1): $$(call views_in,$(3))
 
@@ -162,14 +167,14 @@ $$(foreach corner,$$(VIEW_CORNERS),$(3)/amo_$$(corner).spef) &: $(STAMPS)/spef.s
 	mkdir -p $(3)
 	VIEW_CORNERS="$$(VIEW_CORNERS)" VIEW_DATABASE=$(2) VIEW_FOLDER=$(3) $$(PNR_SCRIPT) flow/spef.tcl 2>&1 | tee $(3)/spef.log
 
-$(3)/amo_%.lib: $(STAMPS)/views.stamp $(2)/amo.odb $(3)/amo_%.spef build/views/amo_views.sdc
-	VIEW=$$* VIEW_DATABASE=$(2) VIEW_FOLDER=$(3) FUNC_SDC=build/views/amo_views.sdc \
+$(3)/amo_%.lib: $(STAMPS)/views.stamp $(2)/amo.odb $(3)/amo_%.spef build/views/$(4)views.sdc
+	VIEW=$$* VIEW_DATABASE=$(2) VIEW_FOLDER=$(3) FUNC_SDC=build/views/$(4)views.sdc \
 	    $$(PNR_SCRIPT) flow/views.tcl 2>&1 | tee $(3)/lib_$$*.log
 
 # The committed mode SDCs as sign-off reads them, because write_sdc ties set_driving_cell to the slow library
 $(3)/amo_%.sdc: $(STAMPS)/modes.stamp
 	mkdir -p $$(@D)
-	cp constraints/amo_$$*.sdc $$@
+	cp constraints/$(4)$$*.sdc $$@
 
 check-views-$(1): views-$(1)
 	scripts/check_views --def $(2)/amo.def --netlist $(2)/amo.v --lef $(3)/amo.lef \
@@ -178,10 +183,11 @@ check-views-$(1): views-$(1)
 	    --same $(3)/amo.v=$(2)/amo.v --same $(3)/amo.gds=$(2)/amo.gds 2>&1 | tee $(3)/check_views.log
 endef
 
-$(eval $(call view_set,frozen,$(FROZEN_DB),$(FROZEN_VIEWS)))
-$(eval $(call view_set,eco,$(ECO_DB),$(ECO_VIEWS)))
+$(eval $(call view_set,frozen,$(FROZEN_DB),$(FROZEN_VIEWS),amo_))
+$(eval $(call view_set,eco,$(ECO_DB),$(ECO_VIEWS),amo_))
+$(eval $(call view_set,fast,build/fast/final,build/views/fast,amo_fast_))
 
-check-views: check-views-frozen check-views-eco
+check-views: check-views-frozen check-views-eco check-views-fast
 
 # Each bad case must be refused with its message, so this target fails if the check passes one.
 define refuse_views
@@ -205,7 +211,8 @@ check-views-bad:
 	$(call refuse_views,--spef tests/cases/bad_views_line.spef,cannot parse)
 	$(call refuse_views,--sdc tests/cases/bad_views_port.sdc,not found)
 
-.PHONY: views-frozen views-eco check-views check-views-frozen check-views-eco check-views-bad
+.PHONY: views-frozen views-eco views-fast check-views check-views-frozen check-views-eco check-views-fast \
+        check-views-bad
 
 # ----------------------------------------------------------------------
 # Floorplan, scan and clock checks
@@ -266,7 +273,8 @@ eco-function-checks: eco-sources
 
 ci:
 	scripts/ci function-checks eco-function-checks bench-four-lanes bench-fast-clock place equivalence early \
-	    check-floorplan check-floorplan-bad check-views-bad
+	    check-floorplan check-floorplan-bad check-views-bad \
+	    fast-function-checks fast-place fast-equivalence fast-early fast-check-floorplan fast-check-floorplan-bad
 
 .PHONY: equivalence equivalence-final early function-checks eco-function-checks ci
 
@@ -307,7 +315,9 @@ signoff:
 	scripts/ci signoff-run own-checks check-skew check-skew-bad check-floorplan \
 	    check-floorplan-bad scan-sim-bad reset-x-bad slvt-share-bad bench-figures-bad \
 	    power-ratio-bad equivalence-final check-views-frozen check-views-bad \
-	    eco-signoff-run eco-own-checks eco-check-skew eco-equivalence check-views-eco eco-changes
+	    eco-signoff-run eco-own-checks eco-check-skew eco-equivalence check-views-eco eco-changes \
+	    fast-signoff-run fast-own-checks fast-check-skew fast-check-floorplan fast-check-floorplan-bad \
+	    fast-equivalence-final check-views-fast
 
 .PHONY: signoff signoff-run eco-signoff-run eco-own-checks eco-check-skew
 

@@ -50,7 +50,12 @@ $(FAST)/synth/amo.v: $(STAMPS)/fast_synth.stamp
 # ----------------------------------------------------------------------
 
 # Each stage takes the inputs of the released stage, with the grade's
-# constraints and settings in place of the released ones.
+# constraints and settings in place of the released ones. The thread count
+# is pinned, so that a rebuild repeats the recorded runs.
+FAST_THREADS := 8
+
+$(FAST)/%/amo.odb: override THREADS := $(FAST_THREADS)
+
 fast_stage_inputs = $(subst $(FUNC_SDC),$(FAST_SDC),$($(1)_inputs)) $(FAST_SETTINGS)
 
 define fast_stage
@@ -126,3 +131,32 @@ fast-equivalence-final: $(FAST)/final/amo.odb
 # Constraints and taps of the placed grade, before routing
 fast-early: $(FAST)/place/amo.odb
 	signoff run signoff/amo_fast.toml -j $(THREADS) --early $(FAST)/place/amo.def --out build/signoff/fast_early
+
+# ----------------------------------------------------------------------
+# Sign-off of the grade and the own checks on its layout
+# ----------------------------------------------------------------------
+
+.PHONY: fast-signoff-run fast-own-checks fast-check-skew fast-signoff
+
+fast-signoff-run: fast-final views-fast
+	signoff run signoff/amo_fast.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+FAST_CHECKS := FINAL_LAYOUT=$(FAST)/final SYNTH_NETLIST=$(FAST)/synth/amo.v CHECKS=build/checks_fast \
+               MACRO_MODELS="$(FAST)/tb/amo_fault_pkg.sv tb/models/fakeram_256x64.v" \
+               LIMITS=signoff/amo_fast.limits.toml FUNC_SDC=$(FAST_SDC)
+
+fast-own-checks: fast-final
+	DESIGN_FILE=$(FAST)/design.json GRADE_SETTINGS=$(FAST_SETTINGS) $(MAKE) own-checks $(FAST_CHECKS)
+
+# Skew over all sinks after the tree and after the routed repair
+fast-check-skew: export FUNC_SDC := $(FAST_SDC)
+fast-check-skew: export GRADE_SETTINGS := $(FAST_SETTINGS)
+fast-check-skew: fast-final
+	for stage in cts repair; do \
+	    SKEW_STAGE=fast/$$stage $(PNR_SCRIPT) scripts/clock_skew.tcl 2>&1 | tee $(FAST)/$$stage/clock_skew.log || exit 1; \
+	done
+
+# The grade's sign-off, equivalence, views and own checks
+fast-signoff:
+	scripts/ci fast-signoff-run fast-own-checks fast-check-skew fast-check-floorplan fast-check-floorplan-bad \
+	    fast-equivalence-final check-views-fast
