@@ -159,4 +159,33 @@ fast-check-skew: fast-final
 # The grade's sign-off, equivalence, views and own checks
 fast-signoff:
 	scripts/ci fast-signoff-run fast-own-checks fast-check-skew fast-check-floorplan fast-check-floorplan-bad \
-	    fast-equivalence-final check-views-fast
+	    fast-port-compare fast-port-compare-bad fast-equivalence-final check-views-fast
+
+# ----------------------------------------------------------------------
+# Ports of the grade's RTL against the released RTL
+# ----------------------------------------------------------------------
+
+.PHONY: fast-port-compare fast-port-compare-bad
+
+# The bench posts an upset to every macro whose name matches, and it lands in
+# whichever copy clocks that macro first, so runs with upsets are not compared.
+PORT_COMPARE_SKIP := --skip "ecc:upsets land in one copy only" --skip "upsets:upsets land in one copy only" \
+                     --skip "poison:upsets land in one copy only"
+
+fast-port-compare: fast-sources
+	scripts/port_compare --design $(FAST)/design.json --released $(ECO)/rtl --grade $(FAST)/rtl \
+	    --out build/port_compare $(PORT_COMPARE_SKIP)
+
+# A grade copy whose message valid stays high at the reset edge must be refused.
+fast-port-compare-bad: fast-sources
+	rm -rf build/port_compare_bad
+	mkdir -p build/port_compare_bad
+	cp -r $(FAST)/rtl build/port_compare_bad/rtl
+	sed -i 's/assign north_msg_valid = message_valid & ~reset;/assign north_msg_valid = message_valid;/' \
+	    build/port_compare_bad/rtl/amo_evict.sv
+	! cmp -s $(FAST)/rtl/amo_evict.sv build/port_compare_bad/rtl/amo_evict.sv
+	if scripts/port_compare --design $(FAST)/design.json --released $(ECO)/rtl --grade build/port_compare_bad/rtl \
+	    --out build/port_compare_bad/work $(PORT_COMPARE_SKIP) > build/port_compare_bad/run.log 2>&1; then \
+	    cat build/port_compare_bad/run.log; echo "port_compare passed a copy with another message valid"; exit 1; \
+	fi; \
+	grep -m 1 "port_compare: north_msg_valid" build/port_compare_bad/work/runs/*.log
