@@ -15,7 +15,9 @@ concrete cases through it and recomputing its budgets. Findings R1 to R13
 and M1 to M6 came from those cases, and C1 to C5 from reading the
 specification against the Insolation-AMO requirements. E1 to E5 came from
 the same check of the late change (Insolation-AMO Specification, section
-11), which is made as an ECO. A finding is serious
+11), which is made as an ECO. G1 to G4 came from the same check of the
+plan of the 1.0 GHz grade, and S1 to S7 from a check of the grade's RTL
+changes (section 13) before they were written. A finding is serious
 when it gives wrong data, a hang or a missed limit, and minor otherwise.
 Each fix is now part of the Insolation-AMO Specification or the
 Insolation-AMO Interface. The status column gives the test or run that closed each row, or why it
@@ -338,3 +340,122 @@ The findings are listed below.
      - sign-off design and bench checks of the frozen sources, and design,
        bench, coverage and mutant checks of the ECO sources
      - closed: both pass
+   * - G1
+     - The grade's plan named the lane combine as the worst path. The
+       ECO database's worst path runs from a tag macro through the tag
+       compare to a data macro's clock gate (+31.8 ps at 1.176 ns), and the
+       same netlist is about 144 ps short at 1.0 ns. The budget table had
+       no row for it: 1,000 - 35 - 240 - 50 = 675 ps to ``ce_in``, less
+       to a gate's enable.
+     - serious
+     - The budget has the row (Specification, section 13.2), the first
+       synthesis and placement record the class, and the data and check
+       macros of both ways are read at the lookup edge, so the lookup
+       reaches no data macro enable (section 13.3).
+     - run F1 (class at -22.6 and -13.4 ps after the tree), run F2 and
+       sign-off's setup check at SS
+     - closed: +92.5 ps to a gate's enable after routing (run F2), and
+       sign-off's slack check passes
+   * - G2
+     - ``north_home_valid`` enables the column branch gates and the
+       home-line gates, and ``north_probe_valid`` the intake gate. A gate's
+       clock arrives at least 52 ps before its registers, which leaves
+       about 220 ps against about 150 ps of buffers, gate and wire.
+     - serious
+     - Port paths are budgeted to the clock of their real endpoint. The
+       home-line registers and the branch gates open while an entry waits
+       for its home line, and the probe slot runs on the ungated clock, so
+       the north pins drive only D inputs (section 13.3).
+     - run F1 (-82.1 ps to a column branch gate), run F2 (endpoint kind
+       of every input port group), sign-off's port timing
+     - closed: no north input reaches a gate in run F2, whose worst north
+       input has +55.0 ps
+   * - G3
+     - The plan kept a change of schedule as the last lever. A listed
+       bench failure gives no sign-off, the testbench and the update
+       interval are locked, and the bench accepts merges of four or five
+       cycles only.
+     - serious
+     - Every path closes inside the released schedule, and no lever adds
+       a cycle.
+     - the twelve locked bench runs on the grade's RTL and netlists, and
+       ``make fast-port-compare``
+     - closed: sign-off's bench and gate-level runs pass, and the ports of
+       both RTLs are equal in nine runs
+   * - G4
+     - The floorplan check held the starting utilisation to 54 +/- 1%,
+       which leaves about 5,200 um2 of synthesised cells in the fixed
+       outline, while a dense prefix adder in every lane costs about
+       520 um2.
+     - medium
+     - The grade's floorplan check holds the outline, pins and macros to
+       the released ones and reports the utilisation with its reason.
+       Synthesis chooses the adder for 1.0 ns.
+     - ``make fast-check-floorplan`` and its bad case, routed utilisation
+       and overflow in the run table
+     - closed: 53.95% at the floorplan, no overflow (run F2)
+   * - S1
+     - Reading every data and check macro in every slot costs about
+       16 mW on the sustained workload at 1.0 GHz (estimate), about 27% of
+       the block's power, because sign-off adds the 1.412 mW of each macro
+       to the activity power of its accesses, not in place of it.
+     - medium
+     - Updates read both ways of their own word only, and every column
+       only when the tag compare without parity allows an eviction. The
+       cost is measured by sign-off and stated in the Specification,
+       section 13.4.
+     - run F2 (trial of both forms), sign-off's power figure
+     - closed: both forms met setup after the tree, and the narrower one
+       was kept
+   * - S2
+     - Hold multiplexers on the 1,024 home-line flops cost 90 to 134 um2,
+       and ``north_home_valid`` and ``north_home_snap`` would drive about
+       1,030 selects instead of about 29 loads.
+     - minor
+     - No multiplexer. A flag per entry closes the entry's home-line gate
+       at the edge at which its line arrives, and the register follows the
+       pins only while nothing reads it.
+     - the twelve bench runs, ``make fast-port-compare``
+     - closed: both pass
+   * - S3
+     - The need for the probe change was not shown, and it clocks 46 flops
+       at every idle edge.
+     - minor
+     - The slack was read: ``north_probe_valid`` to the intake gate had
+       +12.6 ps after the tree of run F1, before routing. The change is
+       kept, and the idle ratio is measured.
+     - run F1 database, ``make fast-own-checks`` (idle ratio)
+     - closed: idle ratio 4.65% against 15% (run F2)
+   * - S4
+     - After the change, the lookup still reaches the tag macros' gates
+       and ``ce_in``, with no figure given.
+     - minor
+     - Measured after routing.
+     - run F2
+     - closed: +127.4 ps at the tag macros' inputs, +99.2 ps at their
+       gates
+   * - S5
+     - ``south_req_valid`` still reaches the intake branch gate and the
+       entry gates.
+     - minor
+     - Measured after routing.
+     - run F2
+     - closed: +170.2 ps at the worst of those gates
+   * - S6
+     - Moving the probe slot to the ungated clock changes the capture
+       clock of the north input path to ``probe_ahead``.
+     - minor
+     - Measured after routing.
+     - run F2
+     - closed: the worst north input has +55.0 ps
+   * - S7
+     - Nothing proves that the grade's RTL behaves as the released RTL at
+       the ports, and the locked bench posts no error into the way that a
+       slot does not look up, which every slot now reads.
+     - medium
+     - ``scripts/port_compare`` runs both RTLs side by side under the
+       locked bench and compares every output at each falling clock edge.
+       The other-way errors stay untested, because the bench is locked.
+     - ``make fast-port-compare`` and its bad case
+     - open in part: ports equal in nine runs; the three runs with upsets
+       are not compared, and other-way errors are not tested

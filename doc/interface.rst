@@ -26,6 +26,21 @@ Test                       east    ``scan_``,          both
                                    ``test_mode``
 =========================  ======  ==================  ============
 
+The block comes in two speed grades with the same ports, pins and outline,
+listed below. The 1.0 GHz grade carries the late change of section 8.1.
+Every port of the 1.0 GHz grade behaves cycle for cycle as the 850 MHz
+grade with that change: latencies, wait states, the update interval and the
+order of messages are the same, and only the period of ``core_clk`` differs.
+The port delays outside the block are the same in picoseconds in both
+grades.
+
+==============  ===============  ============  ===========================
+Grade           Sign-off level   ``core_clk``  Poisoned words
+==============  ===============  ============  ===========================
+850 MHz         ``amo``          1.176 ns      in the ECO database only
+1.0 GHz         ``amo_fast``     1.0 ns        yes
+==============  ===============  ============  ===========================
+
 ------------
 2  Ports
 ------------
@@ -42,7 +57,8 @@ The clock, reset and test ports are listed below.
 ================  ===  =====  ============  ==========================================
 Port              Dir  Width  Clock         Meaning
 ================  ===  =====  ============  ==========================================
-``core_clk``      in   1      ``core_clk``  core clock, 850 MHz, 100 MHz in scan shift
+``core_clk``      in   1      ``core_clk``  core clock, 850 MHz or 1.0 GHz by grade,
+                                            100 MHz in scan shift
 ``core_rst_n``    in   1      async         core reset, active low
 ``apb_pclk``      in   1      ``apb_pclk``  APB clock, 200 MHz, asynchronous to
                                             ``core_clk``, 100 MHz in scan shift

@@ -26,7 +26,9 @@ and 20 single-port SRAM macros of 256 x 64 bits. Requests and read
 responses use the south edge, the coherence agent the north edge, and the
 APB configuration port and the test ports the east edge. Ports, messages,
 registers and the outcome of each collision are specified in the
-Insolation-AMO Interface.
+Insolation-AMO Interface. A 1.0 GHz grade of the block, which carries the
+late change, takes the same place on the chip with the same outline and
+pins (section 13).
 
 The block is divided into the units below.
 
@@ -1359,3 +1361,166 @@ The pipeline model does not cover the following:
   edge after its snapshot is loaded.
 * Tag parity, the error counters, poison bits, resets and the APB side. An
   injection stands for any corrupted write, once per run.
+
+-------------------
+13  1.0 GHz grade
+-------------------
+
+13.1  Differences
+~~~~~~~~~~~~~~~~~
+
+The 1.0 GHz grade (sign-off level ``amo_fast``) runs ``core_clk`` at 1.0 ns
+and replaces the 850 MHz block in the same place on the chip. Its ports
+behave cycle for cycle as those of the ECO database (Insolation-AMO
+Interface, section 1). What differs between the grades is listed below.
+
+=======================  ==============================  ==================================
+Item                     850 MHz grade                   1.0 GHz grade
+=======================  ==============================  ==================================
+``core_clk`` period      1.176 ns                        1.0 ns
+RTL                      frozen RTL, and the ECO's       frozen RTL with the ECO's patch
+                         patch in the ECO database       and ``fast/timing_rtl.patch``
+Constraints              ``amo_func.sdc``,               ``amo_fast_func.sdc``,
+                         ``amo_shift.sdc``               ``amo_fast_shift.sdc``
+Synthesis                ECO built like the frozen run   operators built for 1.0 ns
+Layout settings          ``flow/settings.tcl``           the same, with
+                                                         ``flow/fast_settings.tcl``
+Build folder             ``build/``, ``build/eco/``      ``build/fast/``
+=======================  ==============================  ==================================
+
+The outline, pin names, positions, layers and order, the macro placement,
+the power grid and bump pattern, the port delays outside the block, APB at
+200 MHz, scan shift at 100 MHz, the uncertainties and the OCV derates are
+those of the 850 MHz grade. The sign-off configuration holds ports, pins,
+pin order and outline to the frozen database.
+
+13.2  Budgets at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets at 1.0 ns, counted as in section 9, are given below. A
+port path is counted to the clock of its real endpoint, which for a clock
+gate's enable arrives about 50 ps before the mean of the registers.
+
+================================  ======  =======  =========
+Port path                         Period  Outside  Available
+                                  (ps)    (ps)     (ps)
+================================  ======  =======  =========
+South inputs and outputs          1,000   470      495
+North inputs and outputs          1,000   650      315
+APB inputs and outputs            5,000   2,500    2,465
+Scan ports in shift mode          10,000  3,000    6,965
+================================  ======  =======  =========
+
+A path between registers has 1,000 ps less the 35 ps uncertainty, 965 ps.
+The paths through a macro give up its 240 ps from clock to output (218 ps
+derated by 10%) or its 50 ps setup. The budgets of the main single-cycle
+paths are given below, as estimates.
+
+==============================================  =========  ===================================
+Path                                            Available  Note
+                                                (ps)
+==============================================  =========  ===================================
+Tag macro to data or check macro ``ce_in``      675        965 - 240 - 50
+Tag macro to a clock gate's enable              about 620  the gate's clock arrives early
+Tag macro to register                           about 700  965 - 240, less the flop's setup
+Data or check macro to corrected word           about 700  as above
+Forward multiplexer and 64-bit combine          about 930  965, less the flop's setup
+==============================================  =========  ===================================
+
+The crossing bounds of the 850 MHz grade were one core period and one half
+core period (1,176 and 588 ps). In the grade they are 1,000 and 500 ps, for
+the same reasons (section 4), and the scan ports' functional budgets are
+30% of the period, 300 ps.
+
+13.3  RTL changes
+~~~~~~~~~~~~~~~~~
+
+The ECO's RTL, synthesised at 1.0 ns and placed on the released floorplan
+(run F1), missed setup by 77.7 ps after the clock tree in three classes of
+path. Each class got one change, which keeps every port's cycle behaviour
+and the released slot schedule. The changes are listed below.
+
+=====================  ===============================  ==========================================
+Class (run F1)         Change                           Cost
+=====================  ===============================  ==========================================
+Tag macro through the  Both ways of the data and check  more macro reads per slot (section 13.4)
+lookup to the data     macros are read at the lookup
+macros' gates          edge. Reads and probes read
+(-22.6 ps) and         every column, an update its own
+``ce_in`` (-13.4 ps)   word, and every column when the
+                       tag compare without the parity
+                       check allows an eviction. The
+                       way is chosen at t1 as before.
+``north_home_valid``   The home-line registers' gates   the column and control clocks run while
+to the column branch   and the column and control       an entry waits; two flops
+gates (-82.1 ps)       branch gates open while an
+                       entry awaits its home line and
+                       close at the edge at which it
+                       arrives.
+``north_probe_valid``  The probe slot's registers run   46 flops clocked at every edge, idle
+to the intake gate     on the ungated clock, and the    included
+(+12.6 ps after the    probe address loads at every
+tree, before routing)  edge while the slot is free.
+=====================  ===============================  ==========================================
+
+The read of both ways relies on two facts. The looked-up way and read
+mask are still registered at the lookup edge, and t1 loads only the words
+of that way and mask, so the other reads are never used. The compare
+without parity (``evict_hint``) is true for every update that evicts: an
+update that hits a line of another operator matches that way's tag with
+its valid bit set, and an update that misses with both ways live finds
+both valid bits set and neither tag equal. Parity only makes a way invalid,
+so the hint can only read more than the exact lookup, never less.
+
+A home line for an entry arrives only while the entry is busy and only
+once, so the home-line gate of that entry closes at the arrival edge and
+the register keeps the line until the merge result. While the gate is open
+the register follows the pins, which nothing reads. The pins reach only D
+inputs. The probe address is read only while the slot holds a probe, and
+it loads at every edge while the slot is free. North input pins thus reach
+no clock gate's enable. ``south_req_valid`` still reaches the intake gates,
+with 170.2 ps of slack after routing (run F2).
+
+The lane combine was not changed. Synthesis at 1.0 ns builds the 65-bit
+sum as a fast carry network instead of the ripple chain of the 850 MHz run,
+and the class closed with +55.8 ps after routing (run F2).
+
+13.4  Macro power
+~~~~~~~~~~~~~~~~~
+
+The limits add 1.412 mW to each macro (1.2 mW at 850 MHz divided by 0.85),
+and sign-off adds it to the power of the macros' own activity, which its
+power run takes from the Liberty's 1.345 pJ on each clock edge and 128.9 uW
+of leakage. The read of both ways raises that activity. The table below
+gives the activity power of the macros in the sustained workload, from
+sign-off's power runs of the ECO database (850 MHz, scaled by 1/0.85 to
+1.0 GHz) and of the grade (run F2). The figures rest on the typical-only
+SRAM view and are estimates.
+
+=================  ==============  ==================  ==============
+Macro              ECO database,   ECO database        Grade (F2)
+                   850 MHz (mW)    scaled to 1.0 GHz   (mW)
+=================  ==============  ==================  ==============
+Data, each of 16   0.695           0.818               1.19
+Check, each of 2   1.056           1.242               2.04
+Tag, each of 2     1.528           1.798               1.80
+All 20, with pin   19.1            22.0                29.7
+switching and
+leakage
+=================  ==============  ==================  ==============
+
+The grade's 20 macros thus draw about 29.7 mW against 22.0 mW for the ECO's
+RTL at the same clock, about 7.7 mW more, or 0.74 W over the 96 instances. Reading every column of both ways in every
+slot was estimated at about 16 mW more, and was not kept for that reason.
+
+13.5  Layout
+~~~~~~~~~~~~
+
+The grade keeps the released floorplan, power grid and clock structure,
+and its settings file changes none of the released settings. Its synthesis
+gives 32,227 cells of 4,888.9 um2 (run F2), 2% more than the ECO's, and the
+utilisation at the floorplan is 53.95% in the released core, against the
+54% at which the outline was frozen. The floorplan check holds outline,
+pins and macros to the released floorplan and reports that figure instead
+of holding it to 54%. Routed, the grade uses 57.5% of the core with no
+global-route overflow.

@@ -210,3 +210,12 @@ are timed against its 1.0 ns period.
      - not run
      - 20,205
      - First synthesis and placement at 1.0 ns
+   * - F2
+     - grade, routed and repaired; whole sign-off (FAIL: record only)
+     - +43.5 (flow), +52.6 (sign-off)
+     - 0
+     - +3.1 (flow), +0.9 (sign-off)
+     - 0
+     - 0
+     - 20,272
+     - The grade's RTL changes, to routing
