@@ -280,8 +280,8 @@ ci:
 .PHONY: equivalence equivalence-final early function-checks eco-function-checks ci
 
 # Small picture of the routed layout for the README, generated from the flow's picture
-readme-picture: build/eco/final/amo.png
-	convert build/eco/final/amo.png -resize 640x -colors 64 doc/images/amo_routed.png
+readme-picture: build/fast/final/amo.png
+	convert build/fast/final/amo.png -resize 640x -colors 64 doc/images/amo_routed.png
 
 .PHONY: readme-picture
 

@@ -415,3 +415,48 @@ database the coherence agent must keep a poisoned word out of its home copy.
 The block cannot mark such a word when it returns in a later home line, so
 its poison must reach the slice by another path (Insolation-AMO Interface,
 sections 5 and 8.1).
+
+------------------------
+11  1.0 GHz grade
+------------------------
+
+The 1.0 GHz grade is a third database, built by ``make fast-final`` in
+``build/fast/final/`` and signed off by ``signoff/amo_fast.toml``. It drives
+the poison outputs as the ECO database does, and it takes the same place on
+the chip: its outline, pin names, positions, layers and order, its macro
+placement and its power grid are those of the frozen database, which
+sign-off's ``frozen`` check holds. Its views are written by
+``make views-fast`` into ``build/views/fast/`` and checked by
+``make check-views-fast``, with the grade's mode constraints under the names
+``amo_func.sdc`` and ``amo_shift.sdc``. Unless a figure names another run, it
+comes from run F2. What differs for the chip is listed below.
+
+=============================  ==========================  ==========================
+Item                           ECO database                1.0 GHz grade (F2)
+=============================  ==========================  ==========================
+``core_clk`` period            1.176 ns                    1.0 ns
+``core_clk`` mean arrival, SS  268.0 ps                    262.0 ps
+``core_clk`` mean arrival, FF  154.5 ps                    152.6 ps
+Skew over all sinks, SS / FF   21.1 / 14.2 ps              17.8 / 11.1 ps
+Setup slack, func, SS          +31.8 ps                    +52.6 ps
+Hold slack, FF                 +1.5 ps                     +0.9 ps
+Power of the workload          51.5 mW, 43.1 in macros     68.2 mW, 57.9 in macros
+Static drop, VDD / VSS         0.53% / 0.62%               0.66% / 0.71%
+Scan chains 0 to 7             1,022 to 1,045 flops        1,030 or 1,031 flops
+=============================  ==========================  ==========================
+
+The port budgets in picoseconds outside the block are those of section 6,
+so the time left inside is 176 ps shorter on every ``core_clk`` port: 495 ps
+on the south ports and 315 ps on the north ports. The scan ports of the core
+domain take 30% of the period, 300 ps. The grade's Liberty models carry its
+own arcs, which are shorter inside than those of the 850 MHz databases
+because synthesis and layout aimed at 1.0 ns.
+
+The power rises with the clock and with the macro reads of the grade (the
+Insolation-AMO Specification, section 13.4). Sign-off adds 1.412 mW to each
+macro, 1.2 mW at 850 MHz divided by 0.85, on top of the activity of its
+accesses. The drop is measured with the bumps of section 3.2, and it is an
+estimate, as in section 9. The grade's chains hold 8,333 scan flops, so
+the tester needs the grade's own chain lengths, from
+``build/fast/stitch/stitch.log``, and polarities, from the scan shift check
+(``build/checks_fast/scan_shift/``).
