@@ -159,7 +159,8 @@ fast-check-skew: fast-final
 # The grade's sign-off, equivalence, views and own checks
 fast-signoff:
 	scripts/ci fast-signoff-run fast-own-checks fast-check-skew fast-check-floorplan fast-check-floorplan-bad \
-	    fast-port-compare fast-port-compare-bad fast-equivalence-final check-views-fast
+	    fast-port-compare fast-port-compare-bad fast-other-way fast-other-way-bad fast-equivalence-final \
+	    check-views-fast
 
 # ----------------------------------------------------------------------
 # Ports of the grade's RTL against the released RTL
@@ -189,3 +190,29 @@ fast-port-compare-bad: fast-sources
 	    cat build/port_compare_bad/run.log; echo "port_compare passed a copy with another message valid"; exit 1; \
 	fi; \
 	grep -m 1 "port_compare: north_msg_valid" build/port_compare_bad/work/runs/*.log
+
+# ----------------------------------------------------------------------
+# Upsets in the way that a slot does not look up
+# ----------------------------------------------------------------------
+
+.PHONY: fast-other-way fast-other-way-bad
+
+# The grade reads both ways in every slot, so each upset must land while line A
+# is in use and still stay unseen there.
+fast-other-way: fast-sources
+	scripts/other_way --design $(FAST)/design.json --work build/other_way/fast +both_ways_read
+
+# A copy whose columns decode with the other way's check field must be refused.
+fast-other-way-bad: fast-sources
+	rm -rf build/other_way_bad
+	mkdir -p build/other_way_bad
+	cp -r $(FAST)/rtl build/other_way_bad/rtl
+	sed -i 's/read_way ? check_field_way1 : check_field_way0/read_way ? check_field_way0 : check_field_way1/' \
+	    build/other_way_bad/rtl/amo_column.sv
+	grep -q 'read_way ? check_field_way0' build/other_way_bad/rtl/amo_column.sv
+	sed 's#$(FAST)/rtl/#build/other_way_bad/rtl/#' $(FAST)/design.json > build/other_way_bad/design.json
+	if scripts/other_way --design build/other_way_bad/design.json --work build/other_way_bad/run \
+	    > build/other_way_bad/run.log 2>&1; then \
+	    cat build/other_way_bad/run.log; echo "other_way passed a copy that decodes the other way"; exit 1; \
+	fi; \
+	grep 'OTHER WAY FAIL: .* mismatches' build/other_way_bad/run.log
