@@ -455,7 +455,11 @@ The findings are listed below.
      - medium
      - ``scripts/port_compare`` runs both RTLs side by side under the
        locked bench and compares every output at each falling clock edge.
-       The other-way errors stay untested, because the bench is locked.
-     - ``make fast-port-compare`` and its bad case
-     - open in part: ports equal in nine runs; the three runs with upsets
-       are not compared, and other-way errors are not tested
+       ``scripts/other_way`` posts single and double errors into every
+       column of the way that a line's slots do not look up, and checks
+       that they stay unseen on that line and show on the other.
+     - ``make fast-port-compare``, ``make fast-other-way`` and their bad
+       cases
+     - closed in part: ports equal in nine runs, other-way errors unseen
+       on both RTLs; the three runs with upsets are not compared port by
+       port

@@ -169,6 +169,8 @@ the nine bench runs without upsets (``make fast-port-compare``).
 The runs with upsets (``test=ecc``, ``test=upsets``, ``test=poison``) are
 not compared port by port, because an upset that the bench posts lands in
 whichever of the two copies clocks its macro first. Errors stored in the
-way that a slot does not look up, which every slot now reads, are not
-tested, because the bench is locked. The hold slack of +3.1 ps is the
-flow's figure at the fast corner, before sign-off's extraction.
+way that a slot does not look up, which every slot now reads, were first
+left untested by the locked bench. ``make fast-other-way``, added after
+this run, now tests them on the grade's RTL and refuses a copy that
+decodes the other way. The hold slack of +3.1 ps is the flow's figure at
+the fast corner, before sign-off's extraction.
