@@ -449,8 +449,20 @@ The port budgets in picoseconds outside the block are those of section 6,
 so the time left inside is 176 ps shorter on every ``core_clk`` port: 495 ps
 on the south ports and 315 ps on the north ports. The scan ports of the core
 domain take 30% of the period, 300 ps. The grade's Liberty models carry its
-own arcs, which are shorter inside than those of the 850 MHz databases
-because synthesis and layout aimed at 1.0 ns.
+own arcs, which are shorter than those of the 850 MHz databases because
+synthesis and layout aimed at 1.0 ns. The largest figures of each kind on
+``core_clk``, at the first point of each table and counted from the clock
+pin, are given below for the ECO database and the grade (views of run F2).
+
+=======================================  ============  ============  ============  ============
+Liberty figure on ``core_clk``           ECO, SS (ps)  Grade, SS     ECO, FF (ps)  Grade, FF
+                                                       (ps)                        (ps)
+=======================================  ============  ============  ============  ============
+Minimum period                           1,148.2       956.7         771.7         638.8
+Clock to output, largest                 629.7         555.4         331.5         304.8
+Setup of an input, largest               215.9         186.8         82.9          63.5
+Hold of an input, largest                192.1         198.7         121.4         121.7
+=======================================  ============  ============  ============  ============
 
 The power rises with the clock and with the macro reads of the grade (the
 Insolation-AMO Specification, section 13.4). Sign-off adds 1.412 mW to each
