@@ -37,3 +37,22 @@ amo-eco,setup_slack_ns,0.031774
 amo-eco,synth_cells,31084
 amo-eco,timed_endpoints,38812
 amo-eco,wire_length_um,435526
+amo_fast,bench_idle_end_ns,3322.2
+amo_fast,bench_idle_start_ns,322.2
+amo_fast,bench_read_merge_cycles,4
+amo_fast,bench_update_interval_cycles,2
+amo_fast,bench_workload_end_ns,4600.2
+amo_fast,bench_workload_start_ns,600.2
+amo_fast,cell_area_um2,6088.58
+amo_fast,core_area_um2,35251.5
+amo_fast,die_area_um2,36089.7
+amo_fast,excepted_endpoints,148
+amo_fast,exceptions,26
+amo_fast,hold_slack_ns,0.000907
+amo_fast,max_delays_ns,16.5
+amo_fast,period_ns,1
+amo_fast,power_mw,68.2135
+amo_fast,setup_slack_ns,0.052553
+amo_fast,synth_cells,32227
+amo_fast,timed_endpoints,38821
+amo_fast,wire_length_um,433123
