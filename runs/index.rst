@@ -14,8 +14,9 @@ slow corner (SS, 0.63 V, 100 C) in the functional mode, with 5% OCV and the
 setup uncertainty of 35 ps. Before the clock tree the clocks are ideal, so
 hold figures before that stage are for information only. Area is standard
 cells plus macros as the placer reports it. Each run has a short record,
-named in the last column. Runs F1 and later are of the 1.0 GHz grade and
-are timed against its 1.0 ns period.
+named in the last column. Runs F1 and F2 are of the 1.0 GHz grade and are
+timed against its 1.0 ns period. Runs C3 and R3 give the frozen, ECO and
+grade databases in that order, each at its own period.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +220,21 @@ are timed against its 1.0 ns period.
      - 0
      - 20,272
      - The grade's RTL changes, to routing
+   * - C3
+     - clean checkout, three databases (PASS, PASS, PASS)
+     - +41.3, +31.8, +52.6
+     - 0
+     - +1.0, +1.5, +0.9
+     - 0
+     - 0
+     - 20,025, 20,073, 20,272
+     - Clean-checkout sign-off and release 1.1
+   * - R3
+     - release runs, three databases (PASS, PASS, PASS)
+     - +41.3, +31.8, +52.6
+     - 0
+     - +1.0, +1.5, +0.9
+     - 0
+     - 0
+     - 20,025, 20,073, 20,272
+     - Clean-checkout sign-off and release 1.1

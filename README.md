@@ -7,11 +7,12 @@ commutative updates (add, AND, OR, XOR, signed and unsigned min and max, at
 SRAM macros, sends a partial line home on eviction or probe, and answers a
 local read by merging the home's reduced line with its own partial. A
 stored word read with an uncorrectable error is poisoned on the outgoing
-line instead of merged. It is one flat ASAP7 block at 850 MHz.
+line instead of merged. It is one flat ASAP7 block, at 850 MHz and, in a
+second speed grade that replaces it in place, at 1.0 GHz.
 
-![Routed layout of the ECO database, run E1](doc/images/amo_routed.png)
+![Routed layout of the 1.0 GHz grade, run C3](doc/images/amo_routed.png)
 
-The picture shows the routed ECO database of run E1: the north macro row
+The picture shows the routed 1.0 GHz grade of run C3: the north macro row
 (way 0) and the south row (way 1) in mirrored pairs, the middle band with
 the word columns' decoders, lanes and snapshots, and each word's 64-bit
 line bits running over its column on M5 and M7 (`make readme-picture`
@@ -19,63 +20,82 @@ makes it from the flow's own picture).
 
 ## Status
 
-**Release 1.0.1.** The block is handed over as two databases with one
+**Release 1.1.** The block is handed over as three databases with one
 outline, pin map and power grid:
 
-- the frozen database (`make final`), the signed-off design of the frozen
-  RTL, with the poison outputs tied low;
+- the frozen database (`make final`), the signed-off 850 MHz design of the
+  frozen RTL, with the poison outputs tied low;
 - the ECO database (`make eco`), the frozen database with the late change
-  that poisons uncorrectable words, taken as a scripted ECO.
+  that poisons uncorrectable words, taken as a scripted ECO;
+- the 1.0 GHz grade (`make fast-final`, sign-off level `amo_fast`), the
+  ECO's RTL with three timing changes of its own, synthesised and laid out
+  at 1.0 ns on the released floorplan, which drops into the same place on
+  the chip.
 
-Release 1.0.1 corrects the testbench and leaves the RTL and both
-databases as they were in release 1.0. The bench now passes every run of
-both RTLs at any core period from 1.0 to 1.25 ns (CI runs them at 1.0 ns),
-and it brings the three error counters to 0xFFFF and tests the `test_mode`
-reset bypass (runs B1 to B3). One `make signoff` from a fresh clone of
-commit `be8eb82` rebuilt both databases from committed files and gave
-**SIGNOFF PASS** for `signoff/amo.toml` and for `signoff/amo_eco.toml`,
-with every own check passing and refusing its bad input (run C2). Both
-configurations then passed `signoff run --release` at commit `388db34`
-(run R2). The final DEFs are the same, byte for byte, as those of release
-1.0 (run C1), and the GDS files differ from them only in the writer's time
-stamps. The figures below come from runs C2 and R2, and equal those of C1
-but for the testbench's coverage.
+Release 1.1 adds the 1.0 GHz grade and leaves the RTL and both 850 MHz
+databases as they were in release 1.0.1. One `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone of commit `6c55e02` with an
+empty `build/` rebuilt the three databases from committed files and gave
+**SIGNOFF PASS** for `signoff/amo.toml`, `signoff/amo_eco.toml` and
+`signoff/amo_fast.toml`, with every own check passing and refusing its bad
+input (run C3, 29 of 29 steps in 57 minutes). Its frozen and ECO final DEFs
+are the same, byte for byte, as those of run C1, and their GDS files differ
+from run C2's only in the writer's time stamps; its grade DEF is the same
+as that of run F2. C3 ran in a clone whose lock check had no locked files
+beside it to compare (N/A). The three configurations then passed
+`signoff run --release` at commit `17d4884`, with the lock compared (run
+R3). The other-way test (`make fast-other-way` and its bad case) was added
+after C3 and runs in CI; it passed on the grade's RTL and refused its bad
+copy.
 
 RTL is frozen at commit `6bc1d29`, and `rtl/` has not changed since: the
-late change is a patch in `eco/` that make applies to a copy. The outline
-derived from the frozen synthesis at 54% utilisation near 1.6:1 is fixed in
-`flow/outline.tcl` and stands in the specification's limits:
+late change is a patch in `eco/`, and the grade's changes a patch in
+`fast/`, that make applies to copies. The outline derived from the frozen
+synthesis at 54% utilisation near 1.6:1 is fixed in `flow/outline.tcl` and
+stands in the specification's limits of both grades:
 
 | Outline | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
 | Die | 239.544 | 150.660 | 36,089.7 |
 | Core | 237.384 | 148.500 | 35,251.5 |
 
-The ECO changed no port, pin, pin position, outline or macro. Its changed
-instances and nets are listed in [`eco/changes.txt`](eco/changes.txt): 409
-instances added, 84 removed, none resized or moved. That list compares the
-two final DEFs net by net and counts 686 existing nets whose wires changed,
-367 new nets and 54 removed ones. Sign-off's `frozen` check counts 1,095
-nets rerouted by its own rule, which also takes the nets whose wires the
-router moved aside (run E1), and that is the figure in the table below and
-the one that the ECO's goal limits.
-The chip team's notes on placing and connecting the block, its views and
-what differs between the two databases are in
-[`doc/integration.rst`](doc/integration.rst).
+The grade's RTL differs from the ECO's in three places, each with its
+reason from run F1 (Insolation-AMO Specification, section 13.3): both ways
+of the data and check macros are read at the lookup edge, so the tag
+compare reaches no macro enable; the home-line registers and the branch
+gates open while an entry awaits its home line; and the probe slot runs on
+the ungated clock. Every port keeps its cycle behaviour: the twelve locked
+bench runs pass on the grade's RTL and netlists, and the ports of the
+grade's RTL equal those of the ECO's in the nine runs without upsets
+(`make fast-port-compare`). The ECO changed no port, pin, pin position,
+outline or macro, and its changed instances and nets are listed in
+[`eco/changes.txt`](eco/changes.txt). The chip team's notes on placing and
+connecting the block, its views and what differs between the three
+databases are in [`doc/integration.rst`](doc/integration.rst).
 
 ## Open points and known limits
 
-- Sign-off's `rtl` check rests 744 of 27,475 compare points of the frozen
-  netlist, and 714 of 27,667 of the ECO's, on random cycles rather than a
-  proof. All of them are parity trees of the SEC-DED and tag-parity logic,
-  which synthesis shapes differently from the RTL; three synthesis and
-  layout variants did not remove them (run Q1). The
-  project's equivalence check proves both routed netlists equal to their
-  RTL in full.
-- Hold slack at the fast corner is +1.0 ps (frozen) and +1.5 ps (ECO) over
-  the SDC's hold uncertainty of 8 ps, since the repair no longer pads
-  endpoints beyond the measured difference between the flow and sign-off
-  (run H1).
+- The grade reads both ways of the data and check macros in each slot, so
+  its 20 macros draw about 29.7 mW in the workload against 22.0 mW for the
+  ECO's RTL at 1.0 GHz (estimate, Insolation-AMO Specification, section
+  13.4), about 0.74 W over the 96 instances.
+- The port comparison of the grade's RTL with the ECO's leaves out the
+  three bench runs with upsets, because an upset lands in whichever copy
+  clocks its macro first. Errors stored in the way that a slot does not
+  look up, which every slot of the grade now reads, are tested outside the
+  locked testbench by `make fast-other-way`, which neither coverage nor
+  mutants count.
+- Sign-off's `rtl` check rests some compare points on random cycles rather
+  than a proof: 744 of 27,475 of the frozen netlist, 714 of 27,667 of the
+  ECO's and 721 of 27,673 of the grade's (run F2). All of them are parity
+  trees of the SEC-DED and tag-parity logic, which synthesis shapes
+  differently from the RTL; three synthesis and layout variants did not
+  remove them (run Q1). The project's equivalence check proves the three
+  routed netlists equal to their RTL in full.
+- Hold slack at the fast corner is +1.0 ps (frozen), +1.5 ps (ECO) and
+  +0.9 ps (grade) over the SDC's hold uncertainty of 8 ps, since the repair
+  pads no endpoint beyond the measured difference between the flow and
+  sign-off (run H1).
 - The home line has no poison input. The coherence agent must keep a
   poisoned word out of its home copy, and a later home line returns that
   word without its poison bit, so its poison must reach the slice by
@@ -91,8 +111,8 @@ what differs between the two databases are in
 - The testbench leaves two cases that the interface leaves free
   unexercised: a reset released at the same instant as a clock edge, and a
   counter cleared in a cycle in which it counts (run B3). Gate-level
-  simulation runs at 1.176 ns only.
-- The pipeline model now follows the RTL's merge order, but nothing proves
+  simulation runs at each grade's own period only.
+- The pipeline model follows the RTL's merge order, but nothing proves
   that its schedule is the RTL's; directed tests compare them
   (Insolation-AMO Specification, section 12.3.6).
 - Below each clock gate the tree is balanced in delay, not in buffer
@@ -100,43 +120,48 @@ what differs between the two databases are in
 - The SRAM macro has a typical-only view and no layout, so macro timing,
   power and IR drop are estimates, and the three SPEF views carry the same
   RC, because the kit's extraction rules hold one process corner.
+- The GDS writer stamps the time into each library and structure header,
+  so a rebuilt GDS equals an earlier one only apart from those stamps
+  (`scripts/same_layout`).
 
 ## Targets and results
 
 Each figure below names the run that measured it. Runs are listed in
-`runs/index.rst` with their records, and the sign-off figures of both
+`runs/index.rst` with their records, and the sign-off figures of the three
 configurations are kept in `runs/signoff.csv`. Timing through the SRAM
 macros rests on their typical-only view, derated by 10%, so it is an
-estimate, as are power and IR drop, which include the macros only as
-1.2 mW each.
+estimate, as are power and IR drop, which include the macros as their
+activity plus the fixed figure of the limits (1.2 mW each at 850 MHz,
+1.412 mW at 1.0 GHz).
 
-| Target | Limit | Frozen (C2) | ECO (C2) |
-|---|---|---|---|
-| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.176 ns | +41.3 ps | +31.8 ps |
-| Setup, shift, SS | slack >= 0 at 10 ns | +397.6 ps | +398.2 ps |
-| Hold, func and shift, FF | slack >= 0 | +1.0 ps | +1.5 ps |
-| Clock skew over all sinks, macros included | at most 80 ps | 21.3 ps at SS, 14.6 ps at FF (own check) | 21.1 ps at SS, 14.2 ps at FF (own check) |
-| Port registers from the mean clock arrival | 5% of the period (58.8 ps) | 11.5 ps | 11.8 ps |
-| Clock-pin slew at TT | at most 60 ps | 30.2 ps | 31.0 ps |
-| Static IR drop per rail, 1.2 mW per macro | at most 3% | 0.62% | 0.62% |
-| Power of the workload | no limit | 51.46 mW | 51.50 mW |
-| Standard-cell idle power against the workload | at most 15% | 3.55% (own check) | 3.54% (own check) |
-| SLVT share of cells | at most 32% | 0.3% (own check) | 0.3% (own check) |
-| Update throughput | at most 2.0 cycles per update | 2.0 | 2.0 |
-| Read-merge latency without contention | at most 8 cycles | 4 | 4 |
-| Die area (frozen outline) | 36,089 to 36,090 um2 | 36,090 | 36,090 |
-| Utilisation, cells and macros over the core | 54% at the floorplan | 57.2% routed | 57.3% routed |
-| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | 0, 0, pass |
-| Cells | at most 100,000, the specification's ceiling | 30,824 synthesized, 36,857 placed | 31,084 synthesized, 37,182 placed |
-| Coverage, lines and branches | at least 90% | 99.3%, 99.2% | 99.3%, 99.2% |
-| Mutants caught, all and control | 85% and 70% | 100%, 100% | 100%, 100% |
-| ECO: cells added, removed, resized, moved | 510, 120, 20, 0 at most | n/a | 409, 84, 0, 0 |
-| ECO: nets rerouted | at most 1,500 | n/a | 1,095 |
+| Target | Limit | Frozen (C3) | ECO (C3) | 1.0 GHz grade (C3) |
+|---|---|---|---|---|
+| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +41.3 ps at 1.176 ns | +31.8 ps at 1.176 ns | +52.6 ps at 1.0 ns |
+| Setup, shift, SS | slack >= 0 at 10 ns | +397.6 ps | +398.2 ps | +326.0 ps |
+| Hold, func and shift, FF | slack >= 0 | +1.0 ps | +1.5 ps | +0.9 ps |
+| Clock skew over all sinks, macros included | at most 80 ps | 21.3 ps at SS, 14.6 ps at FF (own check) | 21.1 ps at SS, 14.2 ps at FF (own check) | 17.8 ps at SS, 11.1 ps at FF (own check) |
+| Port registers from the mean clock arrival | 5% of the period | 11.5 ps (of 58.8) | 11.8 ps (of 58.8) | 9.2 ps (of 50.0) |
+| Clock-pin slew at TT | at most 60 ps | 30.2 ps | 31.0 ps | 31.9 ps |
+| Static IR drop per rail | at most 3% | 0.62% | 0.62% | 0.71% |
+| Power of the workload | no limit | 51.46 mW | 51.50 mW | 68.21 mW |
+| Standard-cell idle power against the workload | at most 15% | 3.55% (own check) | 3.54% (own check) | 4.65% (own check) |
+| SLVT share of cells | at most 32% | 0.3% (own check) | 0.3% (own check) | 0.6% (own check) |
+| Update throughput | at most 2.0 cycles per update | 2.0 | 2.0 | 2.0 |
+| Read-merge latency without contention | at most 8 cycles | 4 | 4 | 4 |
+| Die area (frozen outline) | 36,089 to 36,090 um2 | 36,090 | 36,090 | 36,090 |
+| Ports, pins, pin order, outline as frozen | equal | n/a | equal | equal |
+| Utilisation, cells and macros over the core | 54% at the floorplan (frozen) | 57.2% routed | 57.3% routed | 53.95% at the floorplan, 57.5% routed |
+| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass |
+| Cells | at most 100,000, the specification's ceiling | 30,824 synthesized, 36,857 placed | 31,084 synthesized, 37,182 placed | 32,227 synthesized, 38,151 placed |
+| Coverage, lines and branches | at least 90% | 99.3%, 99.2% | 99.3%, 99.2% | 99.3%, 99.2% |
+| Mutants caught, all and control | 85% and 70% | 100%, 100% | 100%, 100% | 100%, 100% |
+| ECO: cells added, removed, resized, moved | 510, 120, 20, 0 at most | n/a | 409, 84, 0, 0 | n/a |
+| ECO: nets rerouted | at most 1,500 | n/a | 1,095 | n/a |
 
 The cell count per unit, against the plan, is in the Insolation-AMO
-Specification, section 10.3. The block is one flat level with no hardened partitions, so
-sign-off times it whole and the flat timing across a hierarchy that a
-partitioned design needs does not apply.
+Specification, section 10.3. The block is one flat level with no hardened
+partitions, so sign-off times it whole and the flat timing across a
+hierarchy that a partitioned design needs does not apply.
 
 ## Layout of the repository
 
@@ -145,12 +170,13 @@ partitioned design needs does not apply.
 | `rtl/` | SystemVerilog of the frozen block, one module per file |
 | `tb/` | top-level testbench, reference model and the SRAM simulation model |
 | `eco/` | the late change as RTL and testbench patches, its make rules and the list of changed instances |
+| `fast/` | the 1.0 GHz grade's RTL patch and its make rules |
 | `doc/` | specification, interface, design review and integration notes |
 | `model/` | message and pipeline models of the protocol (`make model`) |
-| `constraints/` | SDC of the functional and scan-shift modes |
-| `flow/` | layout scripts, one per stage and one per ECO step, with their settings and the frozen outline |
+| `constraints/` | SDC of the functional and scan-shift modes, for each grade |
+| `flow/` | layout scripts, one per stage and one per ECO step, with their settings, the grade's settings and the frozen outline |
 | `scripts/` | the project's own checks and small helpers of the build |
-| `signoff/` | sign-off configurations of both databases and the specification's locked limits |
+| `signoff/` | sign-off configurations of the three databases and the specification's locked limits |
 | `runs/` | table of runs, their records and the recorded sign-off figures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `tests/cases/` | inputs that the project's own checks must refuse |
@@ -174,11 +200,14 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off checks of lock, design, testbench, coverage and
-mutants for the frozen RTL and for the ECO's patched copy, every testbench
-run with four lanes and every run of both RTLs at a 1.0 ns core period, the flow from synthesis to detailed placement, the
-equivalence of the placed netlist with the RTL, the early sign-off of the
-placed design, the floorplan check and the views check with their bad
-cases, and ends with a count of passed and failed steps (about 7 minutes).
+mutants for the frozen RTL, the ECO's patched copy and the grade's, every
+testbench run with four lanes and every run of both 850 MHz RTLs at a
+1.0 ns core period, the port comparison of the grade's RTL with the ECO's,
+and for the frozen design and the grade the flow from synthesis to
+detailed placement, the equivalence of the placed netlist with its RTL,
+the early sign-off of the placed design and the floorplan check. Each own
+check also runs on its bad input. It ends with a count of passed and
+failed steps (about 13 minutes).
 
 Other targets:
 
@@ -187,17 +216,20 @@ Other targets:
 | `make place` | synthesis and layout up to the scan-stitched detailed placement |
 | `make final` | clock tree, routing, repair, final database, GDS and picture of the frozen design |
 | `make eco` | the ECO on the frozen final database, into `build/eco/` |
-| `make views` | hand-off views of both databases in `build/views/frozen/` and `build/views/eco/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
+| `make fast-place`, `make fast-final` | the 1.0 GHz grade to detailed placement, and to its final database and GDS, in `build/fast/` |
+| `make views` | hand-off views of the three databases in `build/views/frozen/`, `build/views/eco/` and `build/views/fast/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
 | `make check-views` | holds each view to its database |
 | `make eco-changes` | writes `eco/changes.txt` from the two final DEFs |
 | `make bench-four-lanes` | every testbench run with `LANES = 4` |
 | `make bench-fast-clock` | every testbench run of both RTLs at a 1.0 ns core period |
 | `make bench-periods` | every testbench run of both RTLs at eight core periods from 1.0 to 1.25 ns (outside CI, about two minutes) |
-| `make signoff` | both databases, both sign-off runs, equivalence, views and every own check, each with its bad input (about an hour) |
+| `make fast-port-compare` | the grade's RTL against the ECO's, port by port, in the bench runs without upsets |
+| `make fast-signoff` | the grade's sign-off run, own checks, skew, floorplan, port comparison, equivalence and views |
+| `make signoff` | the three databases, their sign-off runs, equivalence, views and every own check, each with its bad input (about an hour) |
 | `make model` | the message and pipeline models (outside CI, about seven minutes) |
 
 `make signoff SIGNOFF_FLAGS=--record` also records the figures, and
-`SIGNOFF_FLAGS=--release` holds both runs to the release bars. `build/`
+`SIGNOFF_FLAGS=--release` holds the three runs to the release bars. `build/`
 may be a link to a cache folder. Each stage is redone only when the
 content of its inputs changes, so a fresh checkout rebuilds nothing that
 the cache already holds.
