@@ -17,7 +17,8 @@ specification against the Insolation-AMO requirements. E1 to E5 came from
 the same check of the late change (Insolation-AMO Specification, section
 11), which is made as an ECO. G1 to G4 came from the same check of the
 plan of the 1.0 GHz grade, and S1 to S7 from a check of the grade's RTL
-changes (section 13) before they were written. A finding is serious
+changes (section 13) before they were written. The narrowed macro read of
+S1 was written after that check and checked on its own afterwards (S8). A finding is serious
 when it gives wrong data, a hang or a missed limit, and minor otherwise.
 Each fix is now part of the Insolation-AMO Specification or the
 Insolation-AMO Interface. The status column gives the test or run that closed each row, or why it
@@ -463,3 +464,18 @@ The findings are listed below.
      - closed in part: ports equal in nine runs, other-way errors unseen
        on both RTLs; the three runs with upsets are not compared port by
        port
+   * - S8
+     - The narrowed read enable (``t0`` with reads, probes, the update's
+       own word or ``evict_hint``) was written after the review of S1 to
+       S7, so its claim to cover every read of the exact lookup had not
+       been checked. A mutant that only widens it adds unused reads and no
+       port can show it.
+     - minor
+     - Checked afterwards by working the cases and by enumerating 3,072
+       combinations of slot kind, valid bits, parity, tag and operator
+       compares and the replacement bit: no old read lacks a new one.
+       Parity can only remove a hit or an eviction, never add one. No
+       change was needed.
+     - the twelve bench runs, ``make fast-port-compare``,
+       ``make fast-other-way``, sign-off's mutants
+     - closed: all pass, and no mutant survives
