@@ -76,12 +76,31 @@ Each ``report.json`` gives the verdict PASS with ``release`` true and no
 check left out. The lock check passed in all three: 0 of 8 locked files
 missing or changed, and no pending row.
 
-3  Not checked
+3  Continuous integration
+=========================
+
+``.ci/run`` with an empty ``HOME``, in a fresh clone of commit ``af2e14d``
+with no ``build/`` folder, passed 20 of 20 steps in 10 minutes 47 seconds,
+the grade's steps included::
+
+    PASS fast-function-checks     120 s
+    PASS fast-port-compare          9 s
+    PASS fast-port-compare-bad      9 s
+    PASS fast-other-way             0 s
+    PASS fast-other-way-bad         1 s
+    PASS fast-place                33 s
+    PASS fast-equivalence           9 s
+    PASS fast-early               104 s
+    PASS fast-check-floorplan       3 s
+    PASS fast-check-floorplan-bad     1 s
+    20 passed, 0 failed
+
+4  Not checked
 ==============
 
 The other-way test (``make fast-other-way``) was added after commit
-``6c55e02``, so C3 did not run it; it passed on the working tree's grade
-RTL, refused its bad copy, and runs in CI. Sign-off's ``rtl`` check rests
+``6c55e02``, so C3 did not run it; it passed on the grade's RTL, refused
+its bad copy, and runs in CI (section 3). Sign-off's ``rtl`` check rests
 721 compare points of the grade's netlist on random cycles, as it does for
 the 850 MHz netlists (run Q1). The macros' timing, power and IR drop rest
 on the typical-only view.
