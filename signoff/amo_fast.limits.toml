@@ -90,3 +90,10 @@ max    = 8
 figure = "die_area_um2"
 min    = 36089
 max    = 36090
+
+# Workload power with one way's macros clocked per slot: about 60.5 mW,
+# and 1.46 mW for the logic that makes that enable fast
+
+[[goal]]
+figure = "power_mw"
+max    = 62.0
