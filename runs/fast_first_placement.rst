@@ -243,6 +243,11 @@ Three classes need RTL changes, each kept inside the released schedule.
   The probe slot moves to the ungated clock and its address loads while the
   slot is free (change C3).
 
+Change C2 as landed has no hold multiplexer (design review S2). The
+home-line gate of an entry closes at the edge at which its line arrives,
+and the register follows the pins only while nothing reads it
+(Insolation-AMO Specification, section 13.3).
+
 The lane combine passes at +10.8 ps with synthesis's own fast adder, and is
 left to synthesis and layout until routing shows its margin. The tag
 macros' own write enables (+39.5 ps) stay exact.
