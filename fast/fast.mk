@@ -216,3 +216,41 @@ fast-other-way-bad: fast-sources
 	    cat build/other_way_bad/run.log; echo "other_way passed a copy that decodes the other way"; exit 1; \
 	fi; \
 	grep 'OTHER WAY FAIL: .* mismatches' build/other_way_bad/run.log
+
+# ----------------------------------------------------------------------
+# Power by macro, gate group and unit, and the exact enable's baseline
+# ----------------------------------------------------------------------
+
+.PHONY: fast-power-split fast-baseline
+
+POWER_SPLIT  := build/power_split
+POWER_RECORD ?= build/signoff/amo_fast
+
+# The ECO's RTL runs on the ECO database at the grade's period, for comparison
+fast-power-split: $(FAST)/final/amo.odb $(ECO)/final/amo.odb
+	mkdir -p $(POWER_SPLIT)
+	for run in workload reads probes; do \
+	    window=$$([ $$run = workload ] && echo bench || echo run); \
+	    scripts/macro_edges $(ECO)/design.json --run $$run --window $$window \
+	        --work $(POWER_SPLIT)/edges_eco_$$run | tee $(POWER_SPLIT)/edges_eco_$$run.log || exit 1; \
+	    scripts/macro_edges $(FAST)/design.json --run $$run --window $$window \
+	        --work $(POWER_SPLIT)/edges_fast_$$run \
+	        $$([ $$run = workload ] && echo --compare $(POWER_RECORD)/power/instances.tsv) \
+	        | tee $(POWER_SPLIT)/edges_fast_$$run.log || exit 1; \
+	done
+	scripts/power_split --design $(ECO)/design.json --layout $(ECO)/final --period 1.0 --sdc $(FAST_SDC) \
+	    --models $(ECO)/tb/amo_fault_pkg.sv tb/models/fakeram_256x64.v --limits signoff/amo_fast.limits.toml \
+	    --work $(POWER_SPLIT)/eco | tee $(POWER_SPLIT)/eco.log
+	GRADE_SETTINGS=$(FAST_SETTINGS) scripts/power_split --design $(FAST)/design.json --layout $(FAST)/final \
+	    --sdc $(FAST_SDC) --models $(FAST)/tb/amo_fault_pkg.sv tb/models/fakeram_256x64.v \
+	    --limits signoff/amo_fast.limits.toml --signoff $(POWER_RECORD) --against $(POWER_SPLIT)/eco/split.json \
+	    --work $(POWER_SPLIT)/fast | tee $(POWER_SPLIT)/fast.log
+
+# The ECO's RTL at 1.0 ns on the released floorplan to the clock tree, with
+# the exact enable timed. Its own stamps keep the grade's build untouched.
+BASELINE := build/fast_baseline
+
+fast-baseline:
+	$(MAKE) FAST=$(BASELINE) STAMPS=$(BASELINE)/stamps FAST_PATCHES= $(BASELINE)/cts/amo.odb
+	PATH_STAGE=cts LAYOUT_BUILD=$(BASELINE) GRADE_SETTINGS=$(FAST_SETTINGS) FUNC_SDC=$(FAST_SDC) \
+	    $(PNR_SCRIPT) scripts/enable_path.tcl 2>&1 | tee $(BASELINE)/cts/enable_path.log

@@ -14,19 +14,21 @@ slow corner (SS, 0.63 V, 100 C) in the functional mode, with 5% OCV and the
 setup uncertainty of 35 ps. Before the clock tree the clocks are ideal, so
 hold figures before that stage are for information only. Area is standard
 cells plus macros as the placer reports it. Each run has a short record,
-named in the last column. Runs F1 and F2 are of the 1.0 GHz grade and are
-timed against its 1.0 ns period. Runs C3 and R3 give the frozen, ECO and
+named in the last column. Power is that of the sustained workload at the
+typical corner, from sign-off unless the record says otherwise. Runs F1 to
+F4 are of the 1.0 GHz grade and are timed against its 1.0 ns period. Runs C3 and R3 give the frozen, ECO and
 grade databases in that order, each at its own period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 16 10 10 10 10 10 12 14
+   :widths: 7 15 9 9 9 10 9 8 11 13
 
    * - Run
      - Stage reached
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
+     - Power (mW)
      - Overflow
      - DRC
      - Area (um2)
@@ -36,6 +38,7 @@ grade databases in that order, each at its own period.
      - 0 (estimate)
      - 0
      - n/a
+     - not run
      - n/a
      - n/a
      - 18,823
@@ -47,6 +50,7 @@ grade databases in that order, each at its own period.
      - -7.2 (ideal)
      - not run
      - not run
+     - not run
      - 19,799
      - First placement
    * - L1
@@ -54,6 +58,7 @@ grade databases in that order, each at its own period.
      - +55.8
      - 0
      - +9.5
+     - not recorded
      - 0
      - 0
      - 20,312
@@ -63,6 +68,7 @@ grade databases in that order, each at its own period.
      - +66.3
      - 0
      - +9.5
+     - not recorded
      - 0
      - 0
      - 20,321
@@ -72,6 +78,7 @@ grade databases in that order, each at its own period.
      - +70.2
      - 0
      - +2.6
+     - not recorded
      - 0
      - 0
      - 20,311
@@ -81,6 +88,7 @@ grade databases in that order, each at its own period.
      - +70.1
      - 0
      - +11.1
+     - not recorded
      - 0
      - 0
      - 20,432
@@ -90,6 +98,7 @@ grade databases in that order, each at its own period.
      - +70.1
      - 0
      - +11.1
+     - not recorded
      - 0
      - 0
      - 20,293
@@ -99,6 +108,7 @@ grade databases in that order, each at its own period.
      - +70.1
      - 0
      - +11.1
+     - not recorded
      - 0
      - 0
      - 20,293
@@ -108,6 +118,7 @@ grade databases in that order, each at its own period.
      - +19.0 (flow)
      - 0
      - +3.0 (flow)
+     - not recorded
      - 0
      - 0
      - 20,208
@@ -120,12 +131,14 @@ grade databases in that order, each at its own period.
      - n/a
      - n/a
      - n/a
+     - n/a
      - Compare points that sign-off does not prove
    * - W3
      - whole sign-off (FAIL: record)
      - +41.3
      - 0
      - +1.0
+     - not recorded
      - 0
      - 0
      - 20,025
@@ -135,6 +148,7 @@ grade databases in that order, each at its own period.
      - +31.8
      - 0
      - +1.5
+     - not recorded
      - 0
      - 0
      - 20,073
@@ -144,6 +158,7 @@ grade databases in that order, each at its own period.
      - +41.3, +31.8
      - 0
      - +1.0, +1.5
+     - 51.46, 51.50
      - 0
      - 0
      - 20,025, 20,073
@@ -153,12 +168,14 @@ grade databases in that order, each at its own period.
      - +41.3, +31.8
      - 0
      - +1.0, +1.5
+     - 51.46, 51.50
      - 0
      - 0
      - 20,025, 20,073
      - Clean-checkout sign-off and release
    * - B1
      - testbench at 1.0 ns, both RTLs (FAIL, then PASS)
+     - n/a
      - n/a
      - n/a
      - n/a
@@ -174,9 +191,11 @@ grade databases in that order, each at its own period.
      - n/a
      - n/a
      - n/a
+     - n/a
      - Testbench at other core periods and gaps
    * - B3
      - function checks and gate-level runs with the new runs (PASS)
+     - n/a
      - n/a
      - n/a
      - n/a
@@ -189,6 +208,7 @@ grade databases in that order, each at its own period.
      - +41.3, +31.8
      - 0
      - +1.0, +1.5
+     - 51.46, 51.50
      - 0
      - 0
      - 20,025, 20,073
@@ -198,6 +218,7 @@ grade databases in that order, each at its own period.
      - +41.3, +31.8
      - 0
      - +1.0, +1.5
+     - 51.46, 51.50
      - 0
      - 0
      - 20,025, 20,073
@@ -209,6 +230,7 @@ grade databases in that order, each at its own period.
      - n/a
      - not run
      - not run
+     - not run
      - 20,205
      - First synthesis and placement at 1.0 ns
    * - F2
@@ -216,6 +238,7 @@ grade databases in that order, each at its own period.
      - +43.5 (flow), +52.6 (sign-off)
      - 0
      - +3.1 (flow), +0.9 (sign-off)
+     - 68.21
      - 0
      - 0
      - 20,272
@@ -225,6 +248,7 @@ grade databases in that order, each at its own period.
      - +41.3, +31.8, +52.6
      - 0
      - +1.0, +1.5, +0.9
+     - 51.46, 51.50, 68.21
      - 0
      - 0
      - 20,025, 20,073, 20,272
@@ -234,7 +258,18 @@ grade databases in that order, each at its own period.
      - +41.3, +31.8, +52.6
      - 0
      - +1.0, +1.5, +0.9
+     - 51.46, 51.50, 68.21
      - 0
      - 0
      - 20,025, 20,073, 20,272
      - Clean-checkout sign-off and release 1.1
+   * - F3
+     - ECO's RTL at 1.0 ns to the clock tree; power split of the grade
+     - -77.7 (-13.4 at ``ce_in``)
+     - -1,154.6
+     - n/a
+     - 68.21 (grade), 60.24 (ECO's RTL at 1.0 GHz)
+     - not run
+     - not run
+     - 20,205
+     - Power of the grade and the exact enable path
