@@ -18,7 +18,10 @@ the same check of the late change (Insolation-AMO Specification, section
 11), which is made as an ECO. G1 to G4 came from the same check of the
 plan of the 1.0 GHz grade, and S1 to S7 from a check of the grade's RTL
 changes (section 13) before they were written. The narrowed macro read of
-S1 was written after that check and checked on its own afterwards (S8). A finding is serious
+S1 was written after that check and checked on its own afterwards (S8).
+P1 to P4 came from the same check of the plan to bring the grade back to
+exact macro reads, and P5 to P8 from a second check of that plan, with its
+enable equations, before its RTL was written. A finding is serious
 when it gives wrong data, a hang or a missed limit, and minor otherwise.
 Each fix is now part of the Insolation-AMO Specification or the
 Insolation-AMO Interface. The status column gives the test or run that closed each row, or why it
@@ -471,11 +474,96 @@ The findings are listed below.
        been checked. A mutant that only widens it adds unused reads and no
        port can show it.
      - minor
-     - Checked afterwards by working the cases and by enumerating 3,072
-       combinations of slot kind, valid bits, parity, tag and operator
-       compares and the replacement bit: no old read lacks a new one.
-       Parity can only remove a hit or an eviction, never add one. No
-       change was needed.
-     - the twelve bench runs, ``make fast-port-compare``,
-       ``make fast-other-way``, sign-off's mutants
-     - closed: all pass, and no mutant survives
+     - Checked afterwards by working the cases. The enumeration then made
+       was not kept as a script, and its claim that parity can only remove
+       a hit was wrong, because parity can also move a hit from one way to
+       the other (P1). The enable of release 1.1 read both ways, so that
+       case lost no read.
+     - ``make fast-enable-cover``, a proof over every content of the tag
+       macros, in place of the enumeration
+     - open until the proof is committed
+   * - P1
+     - A raw double hit clocks the wrong way. Way A holds a line whose tag
+       differs from line X's in one bit, way B holds X, and an upset flips
+       that bit of A's stored tag. An update to X then matches both ways
+       without parity. An enable that encodes one raw way clocks A only,
+       the exact lookup finds A's parity bad and loads B, whose outputs
+       still hold a read of another set with matching check bits, so
+       SEC-DED flags nothing and t3 writes a wrong word.
+     - serious
+     - Each way's enables are made from that way's own compare, operator
+       compare and victim term, and are joined per way. The way is never
+       encoded before the decode.
+     - ``make fast-enable-cover`` and its bad case that encodes the way
+     - open until the revised RTL and its proof are committed
+   * - P2
+     - The enable path's slack was quoted from three stages (placed with
+       ideal clocks, after the tree, routed), and the levers were credited
+       with the whole parity tree, although the compare runs beside it.
+     - medium
+     - One baseline after the tree with propagated clocks, at ``ce_in``
+       and at the gate's enable, with the compare alone timed on the same
+       paths (``scripts/enable_path.tcl``).
+     - run F3
+     - closed: -13.4 ps at ``ce_in`` and -22.6 ps at the gate, and the
+       compare alone settles 27.6 ps before the parity tree
+   * - P3
+     - The plan said fewer macro clocks raise the idle ratio to about 5.2%,
+       which holds only against the whole power. The limit divides
+       standard-cell idle power by standard-cell workload power.
+     - medium
+     - The ratio is stated against standard-cell power and stays near
+       release 1.1's.
+     - ``make fast-own-checks`` (idle ratio)
+     - open until the revised grade's own checks run
+   * - P4
+     - The allowance under the goal was rounded, and the goal rests on the
+       typical-only SRAM view.
+     - minor
+     - The allowance is derived from unrounded figures, and the goal is
+       marked an estimate until the revised RTL's placement gives its
+       standard-cell power.
+     - sign-off's ``power_mw`` against the goal
+     - open until the revised grade signs off
+   * - P5
+     - The proof is accepted when it refuses two altered enables, but an
+       enable without its probe term would still be proved if the proof's
+       inputs never issued a probe, and a bounded proof from reset never
+       reaches a slot, because the 256-set initialisation comes first.
+     - minor
+     - The proof is unbounded, with the macros' outputs and all inputs
+       free, and each term of the enable (read, probe, operator change,
+       the update's word, the check macro's update term, the victim and the
+       encoded way) has an altered copy that the proof must refuse. Covers
+       show that each slot kind reaches t1.
+     - ``make fast-enable-cover-bad``
+     - open until the altered copies run
+   * - P6
+     - The plan said that IR drop falls with the macro activity. The drop
+       is also set by the macros' fixed figure, and the standard cells may
+       grow by up to 1.49 mW under the goal.
+     - minor
+     - IR drop is checked again on the revised database.
+     - sign-off's ``ir`` check
+     - open until the revised grade signs off
+   * - P7
+     - The allowance is 62.0 - (28.24 + 22.0 + 10.27) = 1.49 mW, not
+       1.46 mW, 60.6 mW is the ECO database scaled by the clock while
+       60.51 mW is the ECO's RTL with the grade's standard cells, and
+       0.74 W over 96 instances follows only from the second.
+     - minor
+     - The Specification, section 13.4, derives each figure from its run.
+     - none needed
+     - closed: figures given with their runs
+   * - P8
+     - "Tag macros see reads on one edge parity and writes on the other"
+       does not follow from the start rule, since slots may start five
+       edges apart. What holds is that a tag read and write meet only at a
+       gap of one edge, and a data read and another slot's t3 write only at
+       a gap of three, and the start rule excludes both.
+     - minor
+     - The Specification states the two exclusions. The RTL comment of the
+       frozen design is left as it is.
+     - ``make fast-enable-cover`` also proves that no slot starts one or
+       three edges after another
+     - open until the proof holds those assertions

@@ -91,22 +91,27 @@ two cycles.
 2.2  Slot pipeline
 ~~~~~~~~~~~~~~~~~~
 
-Each single-port macro alternates between one read and one write. The tag
-macros are read on even edges and written on odd edges. The data and check
-macros are read on odd edges and written on even edges. The slot that
-starts at edge 2k uses the edges in the table below.
+Each single-port macro takes one read or one write at an edge. The slot
+that starts at edge s uses the edges in the table below.
 
 ========  ================================================================
 Edge      Action
 ========  ================================================================
-2k        both tag macros read at the set index
-2k+1      tag macros written (allocation or invalidation), data and check
+s         both tag macros read at the set index
+s+1       tag macros written (allocation or invalidation), data and check
           macros of the hit or victim way read
-2k+2      corrected words registered after the decoders
-2k+3      lane result registered
-2k+4      data word and merged check word written, and held in the
+s+2       corrected words registered after the decoders
+s+3       lane result registered
+s+4       data word and merged check word written, and held in the
           column's write register
 ========  ================================================================
+
+A slot never starts one or three edges after the slot before. A start one
+edge later would read the tag macros at the previous slot's tag write, and
+a start three edges later would read the data and check macros at the
+previous slot's data write. Other spacings, two, four, five or more edges,
+are allowed, so a macro's reads do not keep to one edge parity over a run
+of slots.
 
 An update that hits reads the data macro of its word and the check macro of
 its way, and writes both back. An update that misses chooses its victim way
@@ -128,7 +133,8 @@ without data.
 2.3  Forwarding
 ~~~~~~~~~~~~~~~
 
-Slot k+1 reads data at edge 2k+3, one edge before slot k writes at 2k+4.
+When slot k starts at edge s and slot k+1 two edges later, slot k+1 reads
+data at edge s+3, one edge before slot k writes at s+4.
 The race controller therefore keeps the set, way and mask of written
 columns of slot k, and compares them with the set and way of slot k+1 once
 its tag lookup is done. Each column in the mask takes the word and check
@@ -145,7 +151,7 @@ error. The write register of that column holds a word that did not reach
 the macro, and forwarding it with masked flags would turn a corrupt word
 into a valid one.
 
-The match is registered by edge 2k+3. The loop that back-to-back updates to
+The match is registered by edge s+3. The loop that back-to-back updates to
 one word close therefore holds only the forward multiplexer and the 64-bit
 combine (section 9).
 
@@ -750,8 +756,8 @@ The poison bits are loaded as given below.
 ==================  =====================  ====================================================
 Register            Load enable            Poison loaded
 ==================  =====================  ====================================================
-snapshot entry e    ``snapshot_load[e]``   column poison, edge 2k+3 of a read hit
-eviction entry e    ``evict_load[e]``      column poison, edge 2k+3 of an eviction or probe hit
+snapshot entry e    ``snapshot_load[e]``   column poison, edge s+3 of a read hit
+eviction entry e    ``evict_load[e]``      column poison, edge s+3 of an eviction or probe hit
 preselect           ``presel_load``        poison of the selected entry while the entry holds
                                            a partial line, included or not, else 0
 merge result        ``merge_load``         preselect poison
@@ -1308,7 +1314,7 @@ the agent model of the testbench and the reference model follow them.
 * The agent has at most one probe outstanding per block, sends one probe for
   each read that needs it, and probes every other block, because no block
   announces its partials.
-* READ_HOME enters the outbound FIFO at edge 2k+3, together with the loading of
+* READ_HOME enters the outbound FIFO at edge s+3, together with the loading of
   the snapshot and the eviction entries, so a home line never arrives before its
   snapshot is complete.
 * An injected error lands in the macro only. The write register holds the word
