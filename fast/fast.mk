@@ -197,12 +197,13 @@ fast-port-compare-bad: fast-sources
 
 .PHONY: fast-other-way fast-other-way-bad
 
-# The grade reads both ways in every slot, so each upset must land while line A
-# is in use and still stay unseen there.
+# The grade reads only the way that a slot looks up, so no upset may land
+# while line A is in use.
 fast-other-way: fast-sources
-	scripts/other_way --design $(FAST)/design.json --work build/other_way/fast +both_ways_read
+	scripts/other_way --design $(FAST)/design.json --work build/other_way/fast +exact_reads
 
-# A copy whose columns decode with the other way's check field must be refused.
+# A copy whose columns decode with the other way's check field must be refused,
+# and so must a copy that clocks way 0's line whenever way 1's is read.
 fast-other-way-bad: fast-sources
 	rm -rf build/other_way_bad
 	mkdir -p build/other_way_bad
@@ -216,6 +217,18 @@ fast-other-way-bad: fast-sources
 	    cat build/other_way_bad/run.log; echo "other_way passed a copy that decodes the other way"; exit 1; \
 	fi; \
 	grep 'OTHER WAY FAIL: .* mismatches' build/other_way_bad/run.log
+	rm -rf build/other_way_bad_reads
+	mkdir -p build/other_way_bad_reads
+	cp -r $(FAST)/rtl build/other_way_bad_reads/rtl
+	sed -i 's/(t0 & (line_enable\[0\] |/(t0 \& (line_enable[1] | line_enable[0] |/' \
+	    build/other_way_bad_reads/rtl/amo_race.sv
+	grep -q 'line_enable\[1\] | line_enable\[0\]' build/other_way_bad_reads/rtl/amo_race.sv
+	sed 's#$(FAST)/rtl/#build/other_way_bad_reads/rtl/#' $(FAST)/design.json > build/other_way_bad_reads/design.json
+	if scripts/other_way --design build/other_way_bad_reads/design.json --work build/other_way_bad_reads/run \
+	    +exact_reads > build/other_way_bad_reads/run.log 2>&1; then \
+	    cat build/other_way_bad_reads/run.log; echo "other_way passed a copy that reads way 0 with way 1's lines"; exit 1; \
+	fi; \
+	grep 'OTHER WAY FAIL: .* upsets landed while A was read' build/other_way_bad_reads/run.log
 
 # ----------------------------------------------------------------------
 # Power by macro, gate group and unit, and the exact enable's baseline

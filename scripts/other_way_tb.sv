@@ -361,7 +361,7 @@ package other_way_pkg;
     // One set, A in the given way
     // ----------------------------------------------------------------------
 
-    task run_case(int set, int way_a, bit both_ways_read);
+    task run_case(int set, int way_a, bit exact_reads);
       string where;
       int    way_b;
       int    posted;
@@ -409,8 +409,8 @@ package other_way_pkg;
       expect_errors({where, ", after the operations on A"}, 0, 0, 3'b000);
 
       landed_early = amo_fault_pkg::landed;
-      if (both_ways_read && landed_early != posted)
-        fail($sformatf("%s: only %0d of %0d upsets landed while A was read, so the other way was not read",
+      if (exact_reads && landed_early != 0)
+        fail($sformatf("%s: %0d of %0d upsets landed while A was read, so the way of B was read",
                        where, landed_early, posted));
       $display("case %s: operations on A, %s, %0d of %0d upsets landed by then", where, outcome(first), landed_early, posted);
       first = mismatches();
@@ -556,7 +556,7 @@ module other_way_tb;
   bench_sequencer sequencer;
   other_way_test  test;
   int             seed;
-  bit             both_ways_read;
+  bit             exact_reads;
   bit             started;
   logic           core_rst_n_seen;
   bit             core_reset_last_edge;
@@ -598,13 +598,13 @@ module other_way_tb;
       core_period = 1.0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    both_ways_read = $test$plusargs("both_ways_read");
+    exact_reads = $test$plusargs("exact_reads");
     env       = new(seed);
     apb       = new(env.report, APB_PERIOD / 2.0);
     sequencer = new(env, apb, "other_way", seed);
     test      = new(sequencer, 10000);
     $display("other way test: core period %.3f ns, APB period %.1f ns, seed %0d%s", core_period, APB_PERIOD, seed,
-             both_ways_read ? ", every upset must land while A is read" : "");
+             exact_reads ? ", no upset may land while A is read" : "");
     started = 1'b1;
   end
 
@@ -765,8 +765,8 @@ module other_way_tb;
   initial begin
     wait (started);
     startup();
-    test.run_case(93, 1, both_ways_read);
-    test.run_case(94, 0, both_ways_read);
+    test.run_case(93, 1, exact_reads);
+    test.run_case(94, 0, exact_reads);
     test.finish();
   end
 
