@@ -275,6 +275,7 @@ ci:
 	scripts/ci function-checks eco-function-checks bench-four-lanes bench-fast-clock place equivalence early \
 	    check-floorplan check-floorplan-bad check-views-bad \
 	    fast-function-checks fast-port-compare fast-port-compare-bad fast-other-way fast-other-way-bad \
+	    fast-enable-cover fast-enable-cover-bad \
 	    fast-place fast-equivalence fast-early fast-check-floorplan fast-check-floorplan-bad
 
 .PHONY: equivalence equivalence-final early function-checks eco-function-checks ci
@@ -318,8 +319,8 @@ signoff:
 	    power-ratio-bad equivalence-final check-views-frozen check-views-bad \
 	    eco-signoff-run eco-own-checks eco-check-skew eco-equivalence check-views-eco eco-changes \
 	    fast-signoff-run fast-own-checks fast-check-skew fast-check-floorplan fast-check-floorplan-bad \
-	    fast-port-compare fast-port-compare-bad fast-other-way fast-other-way-bad fast-equivalence-final \
-	    check-views-fast
+	    fast-port-compare fast-port-compare-bad fast-other-way fast-other-way-bad fast-enable-cover \
+	    fast-enable-cover-bad fast-equivalence-final check-views-fast
 
 .PHONY: signoff signoff-run eco-signoff-run eco-own-checks eco-check-skew
 

@@ -481,7 +481,8 @@ The findings are listed below.
        case lost no read.
      - ``make fast-enable-cover``, a proof over every content of the tag
        macros, in place of the enumeration
-     - open until the proof is committed
+     - closed: the proof passes on release 1.1's RTL, the ECO's RTL and
+       the revised RTL (Insolation-AMO Specification, section 13.3)
    * - P1
      - A raw double hit clocks the wrong way. Way A holds a line whose tag
        differs from line X's in one bit, way B holds X, and an upset flips
@@ -494,8 +495,9 @@ The findings are listed below.
      - Each way's enables are made from that way's own compare, operator
        compare and victim term, and are joined per way. The way is never
        encoded before the decode.
-     - ``make fast-enable-cover`` and its bad case that encodes the way
-     - open until the revised RTL and its proof are committed
+     - ``make fast-enable-cover`` and ``make fast-enable-cover-bad``
+     - closed: the proof passes, and the copy that encodes the way is
+       refused with the raw double hit as its counterexample
    * - P2
      - The enable path's slack was quoted from three stages (placed with
        ideal clocks, after the tree, routed), and the levers were credited
@@ -537,7 +539,8 @@ The findings are listed below.
        encoded way) has an altered copy that the proof must refuse. Covers
        show that each slot kind reaches t1.
      - ``make fast-enable-cover-bad``
-     - open until the altered copies run
+     - closed: all eight altered copies are refused with their own case,
+       and a trace from reset loads at t1 for each of five slot kinds
    * - P6
      - The plan said that IR drop falls with the macro activity. The drop
        is also set by the macros' fixed figure, and the standard cells may
@@ -565,5 +568,6 @@ The findings are listed below.
      - The Specification states the two exclusions. The RTL comment of the
        frozen design is left as it is.
      - ``make fast-enable-cover`` also proves that no slot starts one or
-       three edges after another
-     - open until the proof holds those assertions
+       three edges after another, and ``make fast-enable-cover-bad``
+     - closed: the three spacing assertions are proved, and a copy that
+       may start two edges after t0 is refused

@@ -156,11 +156,11 @@ fast-check-skew: fast-final
 	    SKEW_STAGE=fast/$$stage $(PNR_SCRIPT) scripts/clock_skew.tcl 2>&1 | tee $(FAST)/$$stage/clock_skew.log || exit 1; \
 	done
 
-# The grade's sign-off, equivalence, views and own checks
+# The grade's sign-off, equivalence, views, own checks and the enable proof
 fast-signoff:
 	scripts/ci fast-signoff-run fast-own-checks fast-check-skew fast-check-floorplan fast-check-floorplan-bad \
-	    fast-port-compare fast-port-compare-bad fast-other-way fast-other-way-bad fast-equivalence-final \
-	    check-views-fast
+	    fast-port-compare fast-port-compare-bad fast-other-way fast-other-way-bad fast-enable-cover \
+	    fast-enable-cover-bad fast-equivalence-final check-views-fast
 
 # ----------------------------------------------------------------------
 # Ports of the grade's RTL against the released RTL
@@ -267,3 +267,62 @@ fast-baseline:
 	$(MAKE) FAST=$(BASELINE) STAMPS=$(BASELINE)/stamps FAST_PATCHES= $(BASELINE)/cts/amo.odb
 	PATH_STAGE=cts LAYOUT_BUILD=$(BASELINE) GRADE_SETTINGS=$(FAST_SETTINGS) FUNC_SDC=$(FAST_SDC) \
 	    $(PNR_SCRIPT) scripts/enable_path.tcl 2>&1 | tee $(BASELINE)/cts/enable_path.log
+
+# ----------------------------------------------------------------------
+# Macro enables of the lookup slot
+# ----------------------------------------------------------------------
+
+.PHONY: fast-enable-cover fast-enable-cover-bad
+
+# Every data and check macro that t1 loads had its gates and ce enabled at
+# t0, for any content of the tag macros, proved from reset for all time
+# together with the slot spacing. A trace from reset must reach a load at t1
+# for each slot kind.
+fast-enable-cover: fast-sources
+	scripts/enable_cover --design $(FAST)/design.json --work build/enable_cover/fast
+
+# Each bad copy of the grade's RTL must be refused with a counterexample of
+# its own case. The case is a grep pattern on the report's FAIL line, with a
+# dot for each space.
+ENABLE_COVER_BAD := \
+    operator:update,.*exact.hit.in.way.[01],.other.operator,.evicts) \
+    raw_way:[a-z]*,.raw.double.hit,.way.0.parity.bad,.exact.hit.in.way.1, \
+    read:read,.*exact.hit.in.way.[01],.same.operator) \
+    probe:probe,.*exact.hit.in.way.[01],.same.operator) \
+    data_word:update,.*same.operator,.combines.word.\([0-7]\)):.*loaded.column.\1.way.[01].that.was.not \
+    check_word:update,.*same.operator,.combines.word.[0-7]):.*loaded.check.way.[01].that.was.not \
+    victim:update,.no.raw.hit,.exact.miss,.both.ways.valid,.victim.way.[01],.evicts) \
+    spacing:slot.spacing,.start.at.t2)
+
+# Four copies run at once, each with one prover run at a time, so a copy
+# stops at its failed proof before any reach run starts.
+fast-enable-cover-bad: fast-sources
+	rm -rf build/enable_cover_bad
+	for entry in $(foreach case,$(ENABLE_COVER_BAD),'$(case)'); do \
+	    name=$${entry%%:*}; folder=build/enable_cover_bad/$$name; \
+	    mkdir -p $$folder; \
+	    cp -r $(FAST)/rtl $$folder/rtl; \
+	    patch -p1 --no-backup-if-mismatch --fuzz=0 --batch --reject-file=- -d $$folder \
+	        < tests/cases/enable_cover_$$name.patch > $$folder/patch.log 2>&1 || continue; \
+	    sed 's#$(FAST)/rtl/#'$$folder'/rtl/#' $(FAST)/design.json > $$folder/design.json; \
+	    while [ $$(jobs -pr | wc -l) -ge 4 ]; do wait -n; done; \
+	    { scripts/enable_cover --design $$folder/design.json --work $$folder/run --jobs 1 \
+	        > $$folder/run.log 2>&1; echo $$? > $$folder/status; } & \
+	done; \
+	wait; \
+	failed=; \
+	for entry in $(foreach case,$(ENABLE_COVER_BAD),'$(case)'); do \
+	    name=$${entry%%:*}; expect=$${entry#*:}; folder=build/enable_cover_bad/$$name; \
+	    echo "== $$name"; \
+	    if [ ! -f $$folder/status ]; then \
+	        cat $$folder/patch.log; echo "the $$name patch does not apply"; failed="$$failed $$name"; \
+	    elif [ "$$(cat $$folder/status)" = 0 ]; then \
+	        cat $$folder/run.log; echo "enable_cover passed the $$name copy"; failed="$$failed $$name"; \
+	    elif grep -q "ENABLE COVER FAIL: counterexample ($$expect" $$folder/run.log; then \
+	        grep "ENABLE COVER FAIL" $$folder/run.log; \
+	    else \
+	        cat $$folder/run.log; echo "the $$name copy was not refused with its own counterexample"; \
+	        failed="$$failed $$name"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "enable_cover bad copies not refused as expected:$$failed"; exit 1; fi
