@@ -429,21 +429,26 @@ sign-off's ``frozen`` check holds. Its views are written by
 ``make views-fast`` into ``build/views/fast/`` and checked by
 ``make check-views-fast``, with the grade's mode constraints under the names
 ``amo_func.sdc`` and ``amo_shift.sdc``. Unless a figure names another run, it
-comes from run F2. What differs for the chip is listed below.
+comes from run F4, the grade of release 1.2, which clocks only the macros
+that a slot loads. What differs for the chip is listed below, with release
+1.1's grade (run F2) for comparison.
 
-=============================  ==========================  ==========================
-Item                           ECO database                1.0 GHz grade (F2)
-=============================  ==========================  ==========================
-``core_clk`` period            1.176 ns                    1.0 ns
-``core_clk`` mean arrival, SS  268.0 ps                    262.0 ps
-``core_clk`` mean arrival, FF  154.5 ps                    152.6 ps
-Skew over all sinks, SS / FF   21.1 / 14.2 ps              17.8 / 11.1 ps
-Setup slack, func, SS          +31.8 ps                    +52.6 ps
-Hold slack, FF                 +1.5 ps                     +0.9 ps
-Power of the workload          51.5 mW, 43.1 in macros     68.2 mW, 57.9 in macros
-Static drop, VDD / VSS         0.53% / 0.62%               0.66% / 0.71%
-Scan chains 0 to 7             1,022 to 1,045 flops        1,030 or 1,031 flops
-=============================  ==========================  ==========================
+=============================  ==================  ==================  ==================
+Item                           ECO database        Grade, release 1.1  Grade, release 1.2
+                                                   (F2)                (F4)
+=============================  ==================  ==================  ==================
+``core_clk`` period            1.176 ns            1.0 ns              1.0 ns
+``core_clk`` mean arrival, SS  268.0 ps            262.0 ps            290.4 ps
+``core_clk`` mean arrival, FF  154.5 ps            152.6 ps            168.3 ps
+Skew over all sinks, SS / FF   21.1 / 14.2 ps      17.8 / 11.1 ps      22.9 / 17.5 ps
+Setup slack, func, SS          +31.8 ps            +52.6 ps            +46.3 ps
+Hold slack, FF                 +1.5 ps             +0.9 ps             +1.5 ps
+Power of the workload          51.5 mW, 43.1 in    68.2 mW, 57.9 in    60.4 mW, 50.2 in
+                               macros              macros              macros
+Static drop, VDD / VSS         0.53% / 0.62%       0.66% / 0.71%       0.62% / 0.62%
+Scan chains 0 to 7             1,022 to 1,045      1,030 or 1,031      1,030 or 1,031
+                               flops               flops               flops
+=============================  ==================  ==================  ==================
 
 The port budgets in picoseconds outside the block are those of section 6,
 so the time left inside is 176 ps shorter on every ``core_clk`` port: 495 ps
@@ -452,20 +457,26 @@ domain take 30% of the period, 300 ps. The grade's Liberty models carry its
 own arcs, which are shorter than those of the 850 MHz databases because
 synthesis and layout aimed at 1.0 ns. The largest figures of each kind on
 ``core_clk``, at the first point of each table and counted from the clock
-pin, are given below for the ECO database and the grade (views of run F2).
+pin, are given below for the ECO database and the grade (views of run F4).
 
 =======================================  ============  ============  ============  ============
 Liberty figure on ``core_clk``           ECO, SS (ps)  Grade, SS     ECO, FF (ps)  Grade, FF
                                                        (ps)                        (ps)
 =======================================  ============  ============  ============  ============
-Minimum period                           1,148.2       956.7         771.7         638.8
-Clock to output, largest                 629.7         555.4         331.5         304.8
-Setup of an input, largest               215.9         186.8         82.9          63.5
-Hold of an input, largest                192.1         198.7         121.4         121.7
+Minimum period                           1,148.2       951.1         771.7         652.0
+Clock to output, largest                 629.7         619.5         331.5         343.2
+Setup of an input, largest               215.9         147.8         82.9          48.1
+Hold of an input, largest                192.1         226.4         121.4         136.6
 =======================================  ============  ============  ============  ============
 
-The power rises with the clock and with the macro reads of the grade (the
-Insolation-AMO Specification, section 13.4). Sign-off adds 1.412 mW to each
+The power rises with the clock. Release 1.1's grade also read both ways
+of the data and check macros in every slot, 7.8 mW more than release 1.2,
+which reads the macros as the ECO database does (the Insolation-AMO
+Specification, section 13.4). A slot in which a tag upset leaves a way
+with bad parity still matching reads that way's word and check macro
+once more, which costs power only. The grade's clock arrives about 28 ps
+later at the port registers than in release 1.1, which the chip's timing
+of the block's ports must take from the release 1.2 views. Sign-off adds 1.412 mW to each
 macro, 1.2 mW at 850 MHz divided by 0.85, on top of the activity of its
 accesses. The drop is measured with the bumps of section 3.2, and it is an
 estimate, as in section 9. The grade's chains hold 8,333 scan flops, so

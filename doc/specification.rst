@@ -1449,14 +1449,12 @@ and the released slot schedule. The changes are listed below.
 =====================  ===============================  ==========================================
 Class (run F1)         Change                           Cost
 =====================  ===============================  ==========================================
-Tag macro through the  Both ways of the data and check  more macro reads per slot (section 13.4)
-lookup to the data     macros are read at the lookup
-macros' gates          edge. Reads and probes read
-(-22.6 ps) and         every column, an update its own
-``ce_in`` (-13.4 ps)   word, and every column when the
-                       tag compare without the parity
-                       check allows an eviction. The
-                       way is chosen at t1 as before.
+Tag macro through the  Each way's data and check        none in the sustained workload, and one
+lookup to the data     macros are enabled from that     data and one check read more in a slot
+macros' gates          way's own tag compare without    where a way with bad parity still matches
+(-22.6 ps) and         the parity check. The exact      (section 13.4)
+``ce_in`` (-13.4 ps)   lookup still chooses what t1
+                       loads.
 ``north_home_valid``   The home-line registers' gates   the column and control clocks run while
 to the column branch   and the column and control       an entry waits; two flops
 gates (-82.1 ps)       branch gates open while an
@@ -1464,19 +1462,56 @@ gates (-82.1 ps)       branch gates open while an
                        close at the edge at which it
                        arrives.
 ``north_probe_valid``  The probe slot's registers run   46 flops clocked at every edge, idle
-to the intake gate     on the ungated clock, and the    included
+to the intake gate     on the ungated clock, and the    included (0.075 mW, run F3)
 (+12.6 ps after the    probe address loads at every
 tree, before routing)  edge while the slot is free.
 =====================  ===============================  ==========================================
 
-The read of both ways relies on two facts. The looked-up way and read
-mask are still registered at the lookup edge, and t1 loads only the words
-of that way and mask, so the other reads are never used. The compare
-without parity (``evict_hint``) is true for every update that evicts: an
-update that hits a line of another operator matches that way's tag with
-its valid bit set, and an update that misses with both ways live finds
-both valid bits set and neither tag equal. Parity only makes a way invalid,
-so the hint can only read more than the exact lookup, never less.
+Release 1.1 closed the first class by reading both ways of the data and
+check macros at the lookup edge and choosing the way at t1, which cost
+about 7.7 mW of macro activity in the workload (section 13.4). Release 1.2
+reads only the macros that t1 loads, as the 850 MHz RTL does, and keeps
+the tag parity off their enables instead. After the tree the parity tree
+settles only 27.6 ps after the compare, but the exact enable also passes
+through the encoded way, the read mask and the way decode, nine cells and
+303 ps (run F3). The enables of release 1.2 skip both.
+
+For each way w the tag unit forms the terms below from that way's valid
+bit, tag, operator and the set's replacement bit. None of them uses the
+parity bit.
+
+==========================  ===================================================
+Term                        Definition
+==========================  ===================================================
+raw match of way w          valid[w] and the stored tag equal to the slot's tag
+full miss                   both valid bits set and neither way a raw match
+line enable of way w        raw match of w for a read, a probe or an update of
+                            another operator than way w's, or full miss for an
+                            update with the replacement bit pointing at way w
+word enable of way w        raw match of w for an update
+==========================  ===================================================
+
+At t0 the data macro of column c in way w is enabled by the line enable of
+w, or by the word enable of w when c is the update's word. The check macro
+of way w is enabled by either enable of w. The same signal drives the macro
+gate's enable and the macro's ``ce_in``, and the t3 write terms are as in
+the 850 MHz RTL.
+
+The terms read every macro that t1 loads. An exact match needs the raw
+match of the same way, so an update that combines finds its word enabled,
+and an update of another operator, a read or a probe that hits finds its
+line enabled. An update that misses with both ways live finds both valid
+bits set and neither tag equal, so the full miss enables the victim's line.
+Parity can make a way invalid, and it can also move a hit from one way to
+the other. A tag upset can make way A's stored tag equal to the slot's tag
+while the line is held in way B. Both ways then match raw, and the exact
+lookup invalidates A and loads B. The enables are therefore joined per way,
+never from one encoded way, so such a slot clocks both ways (design review
+P1). A slot in which a way with bad parity still matches raw reads one
+word or line more than the exact lookup needs, which costs power only.
+``make fast-enable-cover`` proves, for every content of the macros, that
+each data and check macro that t1 loads had its gates and ``ce_in``
+enabled at t0.
 
 A home line for an entry arrives only while the entry is busy and only
 once, so the home-line gate of that entry closes at the arrival edge and
@@ -1484,49 +1519,54 @@ the register keeps the line until the merge result. While the gate is open
 the register follows the pins, which nothing reads. The pins reach only D
 inputs. The probe address is read only while the slot holds a probe, and
 it loads at every edge while the slot is free. North input pins thus reach
-no clock gate's enable. ``south_req_valid`` still reaches the intake gates,
-with 170.2 ps of slack after routing (run F2).
+no clock gate's enable. ``south_req_valid`` still reaches the intake gates.
+Run F3 found that these changes cost 0.075 mW at every edge through the
+probe slot, and they stay.
 
 The lane combine was not changed. Synthesis at 1.0 ns builds the 65-bit
-sum as a fast carry network instead of the ripple chain of the 850 MHz run,
-and the class closed with +55.8 ps after routing (run F2).
+sum as a fast carry network instead of the ripple chain of the 850 MHz run.
 
 13.4  Macro power
 ~~~~~~~~~~~~~~~~~
 
 The limits add 1.412 mW to each macro (1.2 mW at 850 MHz divided by 0.85),
-and sign-off adds it to the power of the macros' own activity, which its
-power run takes from the Liberty's 1.345 pJ on each clock edge and 128.9 uW
-of leakage. The read of both ways raises that activity. The table below
-gives the activity power of the macros in the sustained workload, from
-sign-off's power runs of the ECO database (850 MHz, scaled by 1/0.85 to
-1.0 GHz) and of the grade (run F2). The figures rest on the typical-only
-SRAM view and are estimates.
+and sign-off adds it to the power of the macros' own activity. The
+Liberty view charges 1.345 pJ for each rising and each falling transition
+of a macro's clock, 2.69 pJ for each clock edge that its gate lets through,
+and 128.9 uW of leakage. The table below gives the macro clock edges and
+the activity power of the macros in the sustained workload window of
+4,000 ns, for the ECO's RTL at 1.0 GHz (run F3, on the ECO database at a
+1.0 ns period), for release 1.1's grade (run C3) and for the revised grade
+(run F4). The figures rest on the typical-only SRAM view and are
+estimates.
 
-=================  ==============  ==================  ==============
-Macro              ECO database,   ECO database        Grade (F2)
-                   850 MHz (mW)    scaled to 1.0 GHz   (mW)
-=================  ==============  ==================  ==============
-Data, each of 16   0.695           0.818               1.19
-Check, each of 2   1.056           1.242               2.04
-Tag, each of 2     1.528           1.798               1.80
-All 20, with pin   19.1            22.0                29.7
-switching and
-leakage
-=================  ==============  ==================  ==============
+=================  ======================  ======================  ======================
+Macros             ECO's RTL, 1.0 GHz      Release 1.1 (C3)        Release 1.2 (F4)
+                   edges, mW               edges, mW               edges, mW
+=================  ======================  ======================  ======================
+Data, all 16       19,009, 15.33           27,784, 21.43           19,009, 15.35
+Check, both        3,637, 2.77             6,000, 4.39             3,637, 2.77
+Tag, both          5,279, 3.87             5,279, 3.87             5,279, 3.87
+All 20             27,925, 21.97           39,063, 29.69           27,925, 21.99
+=================  ======================  ======================  ======================
 
-The grade's 20 macros thus draw about 29.7 mW against 22.0 mW for the ECO's
-RTL at the same clock, about 7.7 mW more, or 0.74 W over the 96 instances. Reading every column of both ways in every
-slot was estimated at about 16 mW more, and was not kept for that reason.
+The revised grade clocks the macros exactly as the ECO's RTL does in the
+workload, and in the bench runs of reads and probes. The extra reads of
+the compare without parity appear only where a tag has bad parity. In the
+bench run of upsets, 24,707 of its 42,197 slots were updates that found a
+way with bad parity matching raw, and each took one data and one check
+edge more than the ECO's RTL (run F4). With the fixed 28.24 mW of the 20
+macros, the grade's power in the workload is 60.38 mW against the goal of
+62.0 mW (run F4), and 68.21 mW for release 1.1 (run C3).
 
 13.5  Layout
 ~~~~~~~~~~~~
 
 The grade keeps the released floorplan, power grid and clock structure,
 and its settings file changes none of the released settings. Its synthesis
-gives 32,227 cells of 4,888.9 um2 (run F2), 2% more than the ECO's, and the
-utilisation at the floorplan is 53.95% in the released core, against the
-54% at which the outline was frozen. The floorplan check holds outline,
-pins and macros to the released floorplan and reports that figure instead
-of holding it to 54%. Routed, the grade uses 57.5% of the core with no
-global-route overflow.
+gives 31,523 cells (run F4), 1% more than the ECO's, and the utilisation
+at the floorplan is 53.97% in the released core, against the 54% at which
+the outline was frozen. The floorplan check holds outline, pins and macros
+to the released floorplan and reports that figure instead of holding it to
+54%. Routed, the grade uses 57.5% of the core with no global-route
+overflow.

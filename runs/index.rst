@@ -273,3 +273,13 @@ grade databases in that order, each at its own period.
      - not run
      - 20,205
      - Power of the grade and the exact enable path
+   * - F4
+     - grade with exact reads, routed and repaired; whole sign-off (FAIL: pending row and record only)
+     - +42.2 (flow), +46.3 (sign-off)
+     - 0
+     - +3.0 (flow), +1.5 (sign-off)
+     - 60.38
+     - 0
+     - 0
+     - 20,259
+     - Exact macro reads in the 1.0 GHz grade
