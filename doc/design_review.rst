@@ -517,7 +517,7 @@ The findings are listed below.
      - The ratio is stated against standard-cell power and stays near
        release 1.1's.
      - ``make fast-own-checks`` (idle ratio)
-     - open until the revised grade's own checks run
+     - closed: 4.71% against 4.65% for release 1.1 (run F4)
    * - P4
      - The allowance under the goal was rounded, and the goal rests on the
        typical-only SRAM view.
@@ -526,7 +526,8 @@ The findings are listed below.
        marked an estimate until the revised RTL's placement gives its
        standard-cell power.
      - sign-off's ``power_mw`` against the goal
-     - open until the revised grade signs off
+     - closed: 60.38 mW against 62.0 mW, with 10.15 mW in standard cells
+       (runs F4 and C4)
    * - P5
      - The proof is accepted when it refuses two altered enables, but an
        enable without its probe term would still be proved if the proof's
@@ -542,13 +543,16 @@ The findings are listed below.
      - closed: all eight altered copies are refused with their own case,
        and a trace from reset loads at t1 for each of five slot kinds
    * - P6
-     - The plan said that IR drop falls with the macro activity. The drop
-       is also set by the macros' fixed figure, and the standard cells may
-       grow by up to 1.49 mW under the goal.
+     - The plan said that IR drop falls with the macro activity. If
+       sign-off's drop counted only the macros' fixed figure, it would
+       instead grow with the standard cells, by up to 1.49 mW under the
+       goal.
      - minor
-     - IR drop is checked again on the revised database.
+     - No change to the plan. IR drop is checked again on the revised
+       database.
      - sign-off's ``ir`` check
-     - open until the revised grade signs off
+     - closed: the drop fell from 0.71% to 0.62% on the worst rail (run
+       F4), so it follows the macro activity and the finding did not hold
    * - P7
      - The allowance is 62.0 - (28.24 + 22.0 + 10.27) = 1.49 mW, not
        1.46 mW, 60.6 mW is the ECO database scaled by the clock while
