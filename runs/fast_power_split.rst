@@ -71,7 +71,11 @@ bench fails. Note that the data gates stand below the column branch gates
 ``u_gate_macros``.
 
 All of it runs as ``make fast-power-split`` in about 3 minutes, and leaves
-its logs in ``build/power_split/``.
+its logs in ``build/power_split/``. The rule compares with the sign-off
+folder named by ``POWER_RECORD`` (by default ``build/signoff/amo_fast``).
+For this record that was a copy of sign-off's folder of release 1.1's
+grade, taken before the grade was rebuilt, and the grade's build was that
+of release 1.1 (commit ``6bd5a6f``).
 
 3  Power of the grade
 =====================
