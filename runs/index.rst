@@ -16,8 +16,9 @@ hold figures before that stage are for information only. Area is standard
 cells plus macros as the placer reports it. Each run has a short record,
 named in the last column. Power is that of the sustained workload at the
 typical corner, from sign-off unless the record says otherwise. Runs F1 to
-F4 are of the 1.0 GHz grade and are timed against its 1.0 ns period. Runs C3 and R3 give the frozen, ECO and
-grade databases in that order, each at its own period.
+F4 are of the 1.0 GHz grade and are timed against its 1.0 ns period. Runs
+C3, R3, C4 and R4 give the frozen, ECO and grade databases in that order,
+each at its own period.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +284,23 @@ grade databases in that order, each at its own period.
      - 0
      - 20,259
      - Exact macro reads in the 1.0 GHz grade
+   * - C4
+     - clean checkout, three databases (PASS, PASS, PASS)
+     - +41.3, +31.8, +46.3
+     - 0
+     - +1.0, +1.5, +1.5
+     - 51.46, 51.50, 60.38
+     - 0
+     - 0
+     - 20,025, 20,073, 20,259
+     - Clean-checkout sign-off and release 1.2
+   * - R4
+     - release runs, three databases (PASS, PASS, PASS)
+     - +41.3, +31.8, +46.3
+     - 0
+     - +1.0, +1.5, +1.5
+     - 51.46, 51.50, 60.38
+     - 0
+     - 0
+     - 20,025, 20,073, 20,259
+     - Clean-checkout sign-off and release 1.2

@@ -10,9 +10,9 @@ stored word read with an uncorrectable error is poisoned on the outgoing
 line instead of merged. It is one flat ASAP7 block, at 850 MHz and, in a
 second speed grade that replaces it in place, at 1.0 GHz.
 
-![Routed layout of the 1.0 GHz grade, run C3](doc/images/amo_routed.png)
+![Routed layout of the 1.0 GHz grade, run C4](doc/images/amo_routed.png)
 
-The picture shows the routed 1.0 GHz grade of run C3: the north macro row
+The picture shows the routed 1.0 GHz grade of run C4: the north macro row
 (way 0) and the south row (way 1) in mirrored pairs, the middle band with
 the word columns' decoders, lanes and snapshots, and each word's 64-bit
 line bits running over its column on M5 and M7 (`make readme-picture`
@@ -20,7 +20,7 @@ makes it from the flow's own picture).
 
 ## Status
 
-**Release 1.1.** The block is handed over as three databases with one
+**Release 1.2.** The block is handed over as three databases with one
 outline, pin map and power grid:
 
 - the frozen database (`make final`), the signed-off 850 MHz design of the
@@ -32,21 +32,31 @@ outline, pin map and power grid:
   at 1.0 ns on the released floorplan, which drops into the same place on
   the chip.
 
-Release 1.1 adds the 1.0 GHz grade and leaves the RTL and both 850 MHz
-databases as they were in release 1.0.1. One `make signoff
-SIGNOFF_FLAGS=--record` from a fresh clone of commit `6c55e02` with an
-empty `build/` rebuilt the three databases from committed files and gave
-**SIGNOFF PASS** for `signoff/amo.toml`, `signoff/amo_eco.toml` and
-`signoff/amo_fast.toml`, with every own check passing and refusing its bad
-input (run C3, 29 of 29 steps in 57 minutes). Its frozen and ECO final DEFs
-are the same, byte for byte, as those of run C1, and their GDS files differ
-from run C2's only in the writer's time stamps; its grade DEF is the same
-as that of run F2. C3 ran in a clone whose lock check had no locked files
-beside it to compare (N/A). The three configurations then passed
-`signoff run --release` at commit `17d4884`, with the lock compared (run
-R3). The other-way test (`make fast-other-way` and its bad case) was added
-after C3 and runs in CI; it passed on the grade's RTL and refused its bad
-copy.
+Release 1.2 revises the 1.0 GHz grade for power and leaves the RTL and
+both 850 MHz databases as they were in release 1.0.1. Release 1.1's grade
+read both ways of the data and check macros in every slot and drew
+68.21 mW in the sustained workload. Release 1.2's grade clocks only the
+macros that a slot loads, as the 850 MHz RTL does, and enables each way's
+macros from that way's own tag compare without the parity check, so the
+lookup still meets 1.0 ns. It draws 60.38 mW against the specification's
+goal of 62.0 mW (Insolation-AMO Specification, sections 13.3 and 13.4).
+A formal proof, `make fast-enable-cover`, shows for every content of the
+tag macros that each macro whose output a slot loads was enabled and
+clocked. Release 1.1's grade stays buildable from its commit, `6bd5a6f`.
+
+One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
+`a6db511` with an empty `build/` rebuilt the three databases from
+committed files and gave **SIGNOFF PASS** for `signoff/amo.toml`,
+`signoff/amo_eco.toml` and `signoff/amo_fast.toml`, with every own check
+passing and refusing its bad input (run C4, 33 of 33 steps in 70 minutes).
+Its frozen and ECO final DEFs are the same, byte for byte, as those of run
+C1, and its grade DEF is the same as that of run F4. The three
+configurations then passed `signoff run --release` at commit `9cd0b3f`
+with the lock compared (run R4). The power goal stood in `tb/pending`
+from the lock's change at commit `3146461` until run F4 met it, and its
+row was removed at commit `a6db511`. At the release no row stands in
+`tb/pending` or `signoff/pending`, and the points that stay open are
+listed below.
 
 RTL is frozen at commit `6bc1d29`, and `rtl/` has not changed since: the
 late change is a patch in `eco/`, and the grade's changes a patch in
@@ -60,40 +70,49 @@ stands in the specification's limits of both grades:
 | Core | 237.384 | 148.500 | 35,251.5 |
 
 The grade's RTL differs from the ECO's in three places, each with its
-reason from run F1 (Insolation-AMO Specification, section 13.3): both ways
-of the data and check macros are read at the lookup edge, so the tag
-compare reaches no macro enable; the home-line registers and the branch
-gates open while an entry awaits its home line; and the probe slot runs on
-the ungated clock. Every port keeps its cycle behaviour: the twelve locked
-bench runs pass on the grade's RTL and netlists, and the ports of the
-grade's RTL equal those of the ECO's in the nine runs without upsets
-(`make fast-port-compare`). The ECO changed no port, pin, pin position,
-outline or macro, and its changed instances and nets are listed in
-[`eco/changes.txt`](eco/changes.txt). The chip team's notes on placing and
-connecting the block, its views and what differs between the three
-databases are in [`doc/integration.rst`](doc/integration.rst).
+reason from run F1 (Insolation-AMO Specification, section 13.3): each
+way's data and check macros are enabled from that way's compare without
+parity, so the parity tree and the way choice reach no macro enable; the
+home-line registers and the branch gates open while an entry awaits its
+home line; and the probe slot runs on the ungated clock. Every port keeps
+its cycle behaviour: the twelve locked bench runs pass on the grade's RTL
+and netlists, and the ports of the grade's RTL equal those of the ECO's in
+the nine runs without upsets (`make fast-port-compare`). The ECO changed
+no port, pin, pin position, outline or macro, and its changed instances
+and nets are listed in [`eco/changes.txt`](eco/changes.txt). The chip
+team's notes on placing and connecting the block, its views and what
+differs between the three databases are in
+[`doc/integration.rst`](doc/integration.rst).
 
 ## Open points and known limits
 
-- The grade reads both ways of the data and check macros in each slot, so
-  its 20 macros draw about 29.7 mW in the workload against 22.0 mW for the
-  ECO's RTL at 1.0 GHz (estimate, Insolation-AMO Specification, section
-  13.4), about 0.74 W over the 96 instances.
+- All macro figures, and so the grade's power against its goal, rest on
+  the typical-only SRAM view and the fixed figure of the limits, and are
+  estimates. The goal is met with 1.62 mW to spare (run F4).
+- A slot in which a tag upset leaves a way with bad parity still matching
+  reads that way's word and check macro once more than the exact lookup
+  needs. The bench's upsets run shows 24,707 such slots (run F4). This
+  costs power only, and the sustained workload has none.
+- The covering proof works on one step per core cycle, with the clock
+  gates turned into register enables by the prover's own transformation.
+  A run with the real latch gates passed once but is not repeated in CI.
+  The APB domain is not in the proof.
 - The port comparison of the grade's RTL with the ECO's leaves out the
-  three bench runs with upsets, because an upset lands in whichever copy
-  clocks its macro first. Errors stored in the way that a slot does not
-  look up, which every slot of the grade now reads, are tested outside the
-  locked testbench by `make fast-other-way`, which neither coverage nor
-  mutants count.
+  three bench runs with upsets, because an upset posted by the bench lands
+  in only one of the two copies. Errors stored in the way that a slot does
+  not look up are tested outside the locked testbench by
+  `make fast-other-way`, which also fails if such an upset lands while the
+  other line is in use, and which neither coverage nor mutants count.
 - Sign-off's `rtl` check rests some compare points on random cycles rather
   than a proof: 744 of 27,475 of the frozen netlist, 714 of 27,667 of the
-  ECO's and 721 of 27,673 of the grade's (run F2). All of them are parity
+  ECO's and 604 of 27,673 of the grade's (run F4). All of them are parity
   trees of the SEC-DED and tag-parity logic, which synthesis shapes
   differently from the RTL; three synthesis and layout variants did not
-  remove them (run Q1). The project's equivalence check proves the three
-  routed netlists equal to their RTL in full.
+  remove them (run Q1). The
+  project's equivalence check proves the three routed netlists equal to
+  their RTL in full.
 - Hold slack at the fast corner is +1.0 ps (frozen), +1.5 ps (ECO) and
-  +0.9 ps (grade) over the SDC's hold uncertainty of 8 ps, since the repair
+  +1.5 ps (grade) over the SDC's hold uncertainty of 8 ps, since the repair
   pads no endpoint beyond the measured difference between the flow and
   sign-off (run H1).
 - The home line has no poison input. The coherence agent must keep a
@@ -134,27 +153,28 @@ estimate, as are power and IR drop, which include the macros as their
 activity plus the fixed figure of the limits (1.2 mW each at 850 MHz,
 1.412 mW at 1.0 GHz).
 
-| Target | Limit | Frozen (C3) | ECO (C3) | 1.0 GHz grade (C3) |
+| Target | Limit | Frozen (C4) | ECO (C4) | 1.0 GHz grade (C4) |
 |---|---|---|---|---|
-| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +41.3 ps at 1.176 ns | +31.8 ps at 1.176 ns | +52.6 ps at 1.0 ns |
-| Setup, shift, SS | slack >= 0 at 10 ns | +397.6 ps | +398.2 ps | +326.0 ps |
-| Hold, func and shift, FF | slack >= 0 | +1.0 ps | +1.5 ps | +0.9 ps |
-| Clock skew over all sinks, macros included | at most 80 ps | 21.3 ps at SS, 14.6 ps at FF (own check) | 21.1 ps at SS, 14.2 ps at FF (own check) | 17.8 ps at SS, 11.1 ps at FF (own check) |
-| Port registers from the mean clock arrival | 5% of the period | 11.5 ps (of 58.8) | 11.8 ps (of 58.8) | 9.2 ps (of 50.0) |
-| Clock-pin slew at TT | at most 60 ps | 30.2 ps | 31.0 ps | 31.9 ps |
-| Static IR drop per rail | at most 3% | 0.62% | 0.62% | 0.71% |
-| Power of the workload | no limit | 51.46 mW | 51.50 mW | 68.21 mW |
-| Standard-cell idle power against the workload | at most 15% | 3.55% (own check) | 3.54% (own check) | 4.65% (own check) |
+| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +41.3 ps at 1.176 ns | +31.8 ps at 1.176 ns | +46.3 ps at 1.0 ns |
+| Setup, shift, SS | slack >= 0 at 10 ns | +397.6 ps | +398.2 ps | +308.9 ps |
+| Hold, func and shift, FF | slack >= 0 | +1.0 ps | +1.5 ps | +1.5 ps |
+| Clock skew over all sinks, macros included | at most 80 ps | 21.3 ps at SS, 14.6 ps at FF (own check) | 21.1 ps at SS, 14.2 ps at FF (own check) | 22.9 ps at SS, 17.5 ps at FF (own check) |
+| Port registers from the mean clock arrival | 5% of the period | 11.5 ps (of 58.8) | 11.8 ps (of 58.8) | 11.8 ps (of 50.0) |
+| Clock-pin slew at TT | at most 60 ps | 30.2 ps | 31.0 ps | 31.3 ps |
+| Static IR drop per rail | at most 3% | 0.62% | 0.62% | 0.62% |
+| Power of the workload | at most 62.0 mW for the grade, no limit at 850 MHz | 51.46 mW | 51.50 mW | 60.38 mW, against 68.21 mW for release 1.1's grade (C3) |
+| Standard-cell idle power against the workload | at most 15% | 3.55% (own check) | 3.54% (own check) | 4.71% (own check) |
 | SLVT share of cells | at most 32% | 0.3% (own check) | 0.3% (own check) | 0.6% (own check) |
 | Update throughput | at most 2.0 cycles per update | 2.0 | 2.0 | 2.0 |
 | Read-merge latency without contention | at most 8 cycles | 4 | 4 | 4 |
 | Die area (frozen outline) | 36,089 to 36,090 um2 | 36,090 | 36,090 | 36,090 |
 | Ports, pins, pin order, outline as frozen | equal | n/a | equal | equal |
-| Utilisation, cells and macros over the core | 54% at the floorplan (frozen) | 57.2% routed | 57.3% routed | 53.95% at the floorplan, 57.5% routed |
+| Utilisation, cells and macros over the core | 54% at the floorplan (frozen) | 57.2% routed | 57.3% routed | 53.97% at the floorplan, 57.5% routed |
 | Router violations, DRC beyond stock, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass |
-| Cells | at most 100,000, the specification's ceiling | 30,824 synthesized, 36,857 placed | 31,084 synthesized, 37,182 placed | 32,227 synthesized, 38,151 placed |
+| Cells | at most 100,000, the specification's ceiling | 30,824 synthesized, 36,857 placed | 31,084 synthesized, 37,182 placed | 31,523 synthesized, 38,067 placed |
 | Coverage, lines and branches | at least 90% | 99.3%, 99.2% | 99.3%, 99.2% | 99.3%, 99.2% |
 | Mutants caught, all and control | 85% and 70% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Macros that a slot loads, enabled and clocked | every one, for every tag content | n/a | n/a | proved (`make fast-enable-cover`) |
 | ECO: cells added, removed, resized, moved | 510, 120, 20, 0 at most | n/a | 409, 84, 0, 0 | n/a |
 | ECO: nets rerouted | at most 1,500 | n/a | 1,095 | n/a |
 
@@ -188,6 +208,7 @@ and four tools for synthesis, placement and routing, simulation and
 equivalence, named with their versions and the steps that each runs in
 `tools/README.rst`. OpenROAD draws the pictures and computes the idle-power
 ratio, KLayout merges the GDS, Verilator runs the testbench under sign-off,
+SymbiYosys with Yosys proves the macro enables of the 1.0 GHz grade,
 ImageMagick scales the README picture, and the protocol models need Rumur
 (`apt-get install rumur`, which `make model` does when it is missing). The
 ASAP7 platform of OpenROAD-flow-scripts is read where it is installed
@@ -203,11 +224,12 @@ It runs the sign-off checks of lock, design, testbench, coverage and
 mutants for the frozen RTL, the ECO's patched copy and the grade's, every
 testbench run with four lanes and every run of both 850 MHz RTLs at a
 1.0 ns core period, the port comparison of the grade's RTL with the ECO's,
-and for the frozen design and the grade the flow from synthesis to
+the other-way test, the covering proof of the grade's macro enables, and
+for the frozen design and the grade the flow from synthesis to
 detailed placement, the equivalence of the placed netlist with its RTL,
 the early sign-off of the placed design and the floorplan check. Each own
 check also runs on its bad input. It ends with a count of passed and
-failed steps (about 11 minutes).
+failed steps (about 14 minutes).
 
 Other targets:
 
@@ -224,6 +246,9 @@ Other targets:
 | `make bench-fast-clock` | every testbench run of both RTLs at a 1.0 ns core period |
 | `make bench-periods` | every testbench run of both RTLs at eight core periods from 1.0 to 1.25 ns (outside CI, about two minutes) |
 | `make fast-port-compare` | the grade's RTL against the ECO's, port by port, in the bench runs without upsets |
+| `make fast-enable-cover` | proof that each data and check macro that a slot loads was enabled and clocked, and its eight bad copies (`fast-enable-cover-bad`) |
+| `make fast-power-split` | the grade's power by macro, gate group and unit, and the macro clock edges per slot kind against the ECO's RTL at 1.0 ns (outside CI) |
+| `make fast-baseline` | the ECO's RTL at 1.0 ns to the clock tree, with the exact enable's paths timed (outside CI) |
 | `make fast-signoff` | the grade's sign-off run, own checks, skew, floorplan, port comparison, equivalence and views |
 | `make signoff` | the three databases, their sign-off runs, equivalence, views and every own check, each with its bad input (about an hour) |
 | `make model` | the message and pipeline models (outside CI, about seven minutes) |
