@@ -112,7 +112,8 @@ those of the table below, with release 1.1's grade (run R3) beside them.
 
 ``.ci/run`` with an empty ``HOME``, in a fresh clone of commit ``a632fb4``
 with no ``build/`` folder, passed 22 of 22 steps in 13 minutes 57 seconds,
-while run C4 used the same machine. The grade's steps were::
+while run C4 used the same machine, and at commit ``315239e``, alone on
+the machine, in 16 minutes. The grade's steps of the first run were::
 
     PASS fast-function-checks     123 s
     PASS fast-port-compare          8 s

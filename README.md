@@ -229,7 +229,7 @@ for the frozen design and the grade the flow from synthesis to
 detailed placement, the equivalence of the placed netlist with its RTL,
 the early sign-off of the placed design and the floorplan check. Each own
 check also runs on its bad input. It ends with a count of passed and
-failed steps (about 14 minutes).
+failed steps (about 16 minutes).
 
 Other targets:
 
