@@ -49,6 +49,14 @@ set_clock_latency 0 [all_clocks]
 # An always-enabled gate is removed unless it is held
 set_dont_touch [get_cells *.u_icg]
 
+# Revision cells stay as tie cells, the free one of each bit too, and their
+# bits stay nets, so that no bit folds into the read multiplexer
+set revision_cells [get_cells -quiet u_apb.u_revision.*]
+if {[llength $revision_cells] > 0} {
+    set_dont_touch $revision_cells
+    set_dont_touch [get_nets u_apb.revision*]
+}
+
 # ----------------------------------------------------------------------
 # Build and reports
 # ----------------------------------------------------------------------
