@@ -8,6 +8,7 @@ FAST          := build/fast
 FAST_SDC      := constraints/amo_fast_func.sdc
 FAST_SETTINGS := flow/fast_settings.tcl
 FAST_PATCHES  := $(wildcard fast/*.patch)
+FAST_RTL_FILES := amo_revision.sv
 FAST_ENV      := LAYOUT_BUILD=$(FAST) GRADE_SETTINGS=$(FAST_SETTINGS) FUNC_SDC=$(FAST_SDC)
 
 # ----------------------------------------------------------------------
@@ -28,7 +29,7 @@ $(FAST)/design.json: $(STAMPS)/fast_sources.stamp $(ECO)/design.json
 	    patch -p1 --no-backup-if-mismatch --fuzz=0 --batch --reject-file=- -d $(FAST) < $$patch || exit 1; \
 	done
 	scripts/grade_design $(ECO)/design.json $@.tmp --from-folder $(ECO) --folder $(FAST) \
-	    --clock core_clk=1.0 --sdc $(FAST_SDC)
+	    --clock core_clk=1.0 --sdc $(FAST_SDC) $(foreach file,$(FAST_RTL_FILES),--rtl-file $(file))
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------
@@ -58,6 +59,9 @@ $(FAST)/%/amo.odb: override THREADS := $(FAST_THREADS)
 
 fast_stage_inputs = $(subst $(FUNC_SDC),$(FAST_SDC),$($(1)_inputs)) $(FAST_SETTINGS)
 
+# The spare field is the grade's own stage, between global placement and the chains
+spares_inputs = $(FLOW) flow/spare_cells.tcl
+
 define fast_stage
 fast_$(1)_inputs = $$(call fast_stage_inputs,$(1))
 
@@ -70,7 +74,8 @@ $(eval $(call fast_stage,floorplan,floorplan,$(FAST)/synth/amo.v))
 $(eval $(call fast_stage,pdn,pdn,$(FAST)/floorplan/amo.odb))
 $(eval $(call fast_stage,scan,scan_swap,$(FAST)/pdn/amo.odb))
 $(eval $(call fast_stage,gplace,global_place,$(FAST)/scan/amo.odb))
-$(eval $(call fast_stage,stitch,scan_stitch,$(FAST)/gplace/amo.odb))
+$(eval $(call fast_stage,spares,spare_cells,$(FAST)/gplace/amo.odb))
+$(eval $(call fast_stage,stitch,scan_stitch,$(FAST)/spares/amo.odb))
 $(eval $(call fast_stage,place,detail_place,$(FAST)/stitch/amo.odb))
 $(eval $(call fast_stage,cts,clock_tree,$(FAST)/place/amo.odb))
 $(eval $(call fast_stage,route,route,$(FAST)/cts/amo.odb))
@@ -92,11 +97,31 @@ fast: fast-final
 # Floorplan check against the released floorplan
 # ----------------------------------------------------------------------
 
-.PHONY: fast-check-floorplan fast-check-floorplan-bad
+.PHONY: fast-check-floorplan fast-check-floorplan-bad fast-check-floorplan-final fast-check-floorplan-spares-bad
 
 fast-check-floorplan: export GRADE_SETTINGS := $(FAST_SETTINGS)
 fast-check-floorplan: $(FAST)/place/amo.odb build/floorplan/amo.odb
 	scripts/check_floorplan --released build/floorplan/amo.def $(FAST)/floorplan/amo.def $(FAST)/place/amo.def
+
+# The field must reach the final database, so the routed layout is held to it too.
+fast-check-floorplan-final: export GRADE_SETTINGS := $(FAST_SETTINGS)
+fast-check-floorplan-final: $(FAST)/final/amo.odb build/floorplan/amo.odb
+	scripts/check_floorplan --released build/floorplan/amo.def $(FAST)/floorplan/amo.def $(FAST)/final/amo.def
+
+# A placement without one spare group must be refused, so this target fails if the
+# check passes it. The copy loses the group's cells and their pins on every net.
+SPARES_BAD := $(FAST)/check_spares_bad
+
+fast-check-floorplan-spares-bad: export GRADE_SETTINGS := $(FAST_SETTINGS)
+fast-check-floorplan-spares-bad: $(FAST)/place/amo.odb build/floorplan/amo.odb
+	mkdir -p $(SPARES_BAD)
+	sed -e '/^ *- spare_17_/d' -e 's/( spare_17_[a-z0-9_]* [A-Z0-9]* )//g' $(FAST)/place/amo.def > $(SPARES_BAD)/place.def
+	! grep -q 'spare_17_' $(SPARES_BAD)/place.def
+	if scripts/check_floorplan --released build/floorplan/amo.def $(FAST)/floorplan/amo.def $(SPARES_BAD)/place.def \
+	    > $(SPARES_BAD)/check.log 2>&1; then \
+	    cat $(SPARES_BAD)/check.log; echo "check_floorplan passed a field without group 17"; exit 1; \
+	fi; \
+	grep "FAIL  spare groups .*group 17 missing" $(SPARES_BAD)/check.log
 
 # A floorplan of another outline must be refused, so this target fails if the check passes it.
 fast-check-floorplan-bad: export GRADE_SETTINGS := $(FAST_SETTINGS)
@@ -159,6 +184,7 @@ fast-check-skew: fast-final
 # The grade's sign-off, equivalence, views, own checks and the enable proof
 fast-signoff:
 	scripts/ci fast-signoff-run fast-own-checks fast-check-skew fast-check-floorplan fast-check-floorplan-bad \
+	    fast-check-floorplan-final fast-check-floorplan-spares-bad \
 	    fast-port-compare fast-port-compare-bad fast-other-way fast-other-way-bad fast-enable-cover \
 	    fast-enable-cover-bad fast-equivalence-final check-views-fast
 

@@ -5,7 +5,12 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-open_stage gplace
+# A speed grade with a spare field stitches the database that holds it
+set stitch_from gplace
+if {[info exists spare_reach]} {
+    set stitch_from spares
+}
+open_stage $stitch_from
 set block [ord::get_db_block]
 
 proc microns {dbu} {
