@@ -34,12 +34,17 @@ order of messages are the same, and only the period of ``core_clk`` differs.
 The port delays outside the block are the same in picoseconds in both
 grades.
 
-==============  ===============  ============  ===========================
-Grade           Sign-off level   ``core_clk``  Poisoned words
-==============  ===============  ============  ===========================
-850 MHz         ``amo``          1.176 ns      in the ECO database only
-1.0 GHz         ``amo_fast``     1.0 ns        yes
-==============  ===============  ============  ===========================
+==============  ===================  ============  ===========================
+Grade           Sign-off level       ``core_clk``  Poisoned words
+==============  ===================  ============  ===========================
+850 MHz         ``amo``              1.176 ns      in the ECO database only
+1.0 GHz         ``amo_fast``         1.0 ns        yes
+1.0 GHz         ``amo_fast_metal``   1.0 ns        yes
+==============  ===================  ============  ===========================
+
+``amo_fast_metal`` is a metal-only revision of the 1.0 GHz grade. It adds
+bit 4 of ``ERR_STICKY`` (section 8.3) and reads revision 0x02 in ``ID``.
+Every other port and register behaves as in ``amo_fast``.
 
 ------------
 2  Ports
@@ -440,7 +445,7 @@ A write that clears a counter and the events counted in the same core
 cycle leave the counter at 0 or at the number of those events, and the
 order is free. A write of
 1 to a bit of ``ERR_STICKY`` and the setting of that bit in the same cycle
-leave it 0 or 1, and the order is free. The same holds for a write to
+leave it 0 or 1, and the order is free, except for bit 4, which is then 1. The same holds for a write to
 ``INJECT`` in the cycle in which an arm is used.
 
 ----------------
@@ -454,7 +459,8 @@ the APB reset, and those on the core side by the core reset.
 =======  ==============  ==================  =====  ===========  ==========================
 Address  Name            Access              Side   Reset        Content
 =======  ==============  ==================  =====  ===========  ==========================
-0x000    ``ID``          RO                  APB    0x414D_4F01  block identifier
+0x000    ``ID``          RO                  APB    0x414D_4F01  block identifier, revision in
+                                                                     bits 7:0
 0x004    ``STATUS``      RO                  APB    0x0000_0000  bit 0, core active
 0x010    ``ECC_CORR``    RO, write clears    core   0x0000_0000  bits 15:0, corrected words
 0x014    ``ECC_UNCORR``  RO, write clears    core   0x0000_0000  bits 15:0, double errors
@@ -466,8 +472,9 @@ Address  Name            Access              Side   Reset        Content
 ``STATUS`` bit 0 is the core-active flag after its synchroniser. It is set
 when the tag initialisation ends and cleared by the core reset. The three
 counters saturate at 0xFFFF, and a write of any value clears them. Writes
-to ``ID`` and ``STATUS`` are ignored without an error. The fields of
-``ERR_STICKY`` and ``INJECT`` are given below.
+to ``ID`` and ``STATUS`` are ignored without an error. ``ID`` reads
+0x414D_4F01 in every database except ``amo_fast_metal``, which reads
+0x414D_4F02. The fields of ``ERR_STICKY`` and ``INJECT`` are given below.
 
 ============  =====  ==========  ================================================
 Register      Bits   Field       Meaning
@@ -475,6 +482,9 @@ Register      Bits   Field       Meaning
 ERR_STICKY    0      corr        a single error was corrected
 ERR_STICKY    1      uncorr      a double error was found
 ERR_STICKY    2      parity      a tag parity error was found
+ERR_STICKY    4      dropped     an update's operand was dropped on a double
+                                 error (``amo_fast_metal`` only, reads 0 in
+                                 the other databases)
 INJECT        0      data_arm    flip bits of the next data word written in
                                  column ``word``, reads 1 until used
 INJECT        1      double      0 flips bit 0, 1 flips bits 0 and 1
@@ -511,8 +521,11 @@ Error          Met by                Outcome                     Counter        
 Single error   any read of the word  corrected value used, and   ``ECC_CORR``    bit 0
                                      written back corrected by   +1 per word
                                      an update
-Double error   update                word and check bits left    ``ECC_UNCORR``  bit 1
-                                     unchanged, operand dropped  +1
+Double error   update                word and check bits left    ``ECC_UNCORR``  bit 1,
+                                     unchanged, operand dropped  +1              and bit 4
+                                                                                 in the
+                                                                                 metal
+                                                                                 revision
 Double error   eviction, operator    raw data bits sent on, the  ``ECC_UNCORR``  bit 1
                change, read, probe   read combines them with     +1 per word
                                      the home word
@@ -610,6 +623,38 @@ only what the operation sees of an error injected by the write of the
 operation ahead. When it forwards, it takes the clean word, counts nothing
 and sets no poison bit. When it reads the macro, it counts the error and,
 with a double error in the ECO database, poisons the word.
+
+8.3  Dropped operands
+~~~~~~~~~~~~~~~~~~~~~
+
+In ``amo_fast_metal``, ``ERR_STICKY`` bit 4 tells software that an update
+was lost, which no port shows, apart from words that leave the block
+poisoned. An update that reads its stored word from the macro with a
+double error drops its operand and sets bit 4 in the same core cycle in
+which it sets bit 1. An update that forwards its word counts nothing and
+sets neither bit. An eviction, an operator change, a read or a probe that
+meets a double error sets bit 1 only. The outcome of each case is given
+below.
+
+=========================================  ==========================================
+Case                                       Bit 4
+=========================================  ==========================================
+update meets a double error                set, in the cycle in which bit 1 is set
+eviction, operator change, read or probe   unchanged
+meets a double error
+write with bit 4 of ``apb_pwdata`` high    cleared
+write with bit 4 of ``apb_pwdata`` low     unchanged
+write of 1 to bit 4 in the cycle in which  set
+an update sets it
+core reset                                 cleared from edge R+1
+APB reset alone                            unchanged, and an abandoned clearing write
+                                           takes effect whole or not at all
+                                           (section 9.2)
+=========================================  ==========================================
+
+The clear acts in the core cycle in which the write is applied, as for
+bits 2:0, and a write to ``ERR_STICKY`` clears bits 2:0 and bit 4 together
+as its data bits say.
 
 --------------
 9  Resets
