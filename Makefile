@@ -130,7 +130,7 @@ views_in = $(addprefix $(1)/amo,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$
 spef_inputs  = $(FLOW) flow/spef.tcl
 modes_inputs = $(foreach mode,$(VIEW_MODES),constraints/amo_$(mode).sdc constraints/amo_fast_$(mode).sdc)
 
-views: views-frozen views-eco views-fast
+views: views-frozen views-eco views-fast views-metal
 
 # Functional constraints of the Liberty views, without set_driving_cell
 build/views/amo_views.sdc: $(STAMPS)/views.stamp
@@ -186,8 +186,9 @@ endef
 $(eval $(call view_set,frozen,$(FROZEN_DB),$(FROZEN_VIEWS),amo_))
 $(eval $(call view_set,eco,$(ECO_DB),$(ECO_VIEWS),amo_))
 $(eval $(call view_set,fast,build/fast/final,build/views/fast,amo_fast_))
+$(eval $(call view_set,metal,build/fast_metal/final,build/views/metal,amo_fast_))
 
-check-views: check-views-frozen check-views-eco check-views-fast
+check-views: check-views-frozen check-views-eco check-views-fast check-views-metal
 
 # Each bad case must be refused with its message, so this target fails if the check passes one.
 define refuse_views
@@ -211,8 +212,8 @@ check-views-bad:
 	$(call refuse_views,--spef tests/cases/bad_views_line.spef,cannot parse)
 	$(call refuse_views,--sdc tests/cases/bad_views_port.sdc,not found)
 
-.PHONY: views-frozen views-eco views-fast check-views check-views-frozen check-views-eco check-views-fast \
-        check-views-bad
+.PHONY: views-frozen views-eco views-fast views-metal check-views check-views-frozen check-views-eco \
+        check-views-fast check-views-metal check-views-bad
 
 # ----------------------------------------------------------------------
 # Floorplan, scan and clock checks
@@ -276,7 +277,8 @@ ci:
 	    check-floorplan check-floorplan-bad check-views-bad \
 	    fast-function-checks fast-port-compare fast-port-compare-bad fast-other-way fast-other-way-bad \
 	    fast-enable-cover fast-enable-cover-bad \
-	    fast-place fast-equivalence fast-early fast-check-floorplan fast-check-floorplan-bad
+	    fast-place fast-equivalence fast-early fast-check-floorplan fast-check-floorplan-bad \
+	    fast-check-floorplan-spares-bad metal-function-checks
 
 .PHONY: equivalence equivalence-final early function-checks eco-function-checks ci
 
@@ -319,8 +321,11 @@ signoff:
 	    power-ratio-bad equivalence-final check-views-frozen check-views-bad \
 	    eco-signoff-run eco-own-checks eco-check-skew eco-equivalence check-views-eco eco-changes \
 	    fast-signoff-run fast-own-checks fast-check-skew fast-check-floorplan fast-check-floorplan-bad \
+	    fast-check-floorplan-final fast-check-floorplan-spares-bad \
 	    fast-port-compare fast-port-compare-bad fast-other-way fast-other-way-bad fast-enable-cover \
-	    fast-enable-cover-bad fast-equivalence-final check-views-fast
+	    fast-enable-cover-bad fast-equivalence-final check-views-fast \
+	    metal-signoff-run metal-own-checks metal-check-skew metal-equivalence metal-changes \
+	    metal-changes-bad metal-port-compare metal-port-compare-bad check-views-metal
 
 .PHONY: signoff signoff-run eco-signoff-run eco-own-checks eco-check-skew
 
@@ -333,3 +338,4 @@ include scripts/checks.mk
 include tb/tb.mk
 include eco/eco.mk
 include fast/fast.mk
+include metal/metal.mk
