@@ -278,7 +278,7 @@ ci:
 	    fast-function-checks fast-port-compare fast-port-compare-bad fast-other-way fast-other-way-bad \
 	    fast-enable-cover fast-enable-cover-bad \
 	    fast-place fast-equivalence fast-early fast-check-floorplan fast-check-floorplan-bad \
-	    fast-check-floorplan-spares-bad metal-function-checks
+	    fast-check-floorplan-spares-bad metal-function-checks metal-bench-bad
 
 .PHONY: equivalence equivalence-final early function-checks eco-function-checks ci
 
@@ -325,7 +325,7 @@ signoff:
 	    fast-port-compare fast-port-compare-bad fast-other-way fast-other-way-bad fast-enable-cover \
 	    fast-enable-cover-bad fast-equivalence-final check-views-fast \
 	    metal-signoff-run metal-own-checks metal-check-skew metal-equivalence metal-changes \
-	    metal-changes-bad metal-port-compare metal-port-compare-bad check-views-metal
+	    metal-changes-bad metal-port-compare metal-port-compare-bad metal-bench-bad check-views-metal
 
 .PHONY: signoff signoff-run eco-signoff-run eco-own-checks eco-check-skew
 

@@ -171,4 +171,37 @@ metal-port-compare-bad: metal-sources
 # The revision's sign-off, equivalence, views and own checks
 metal-signoff:
 	scripts/ci metal-signoff-run metal-own-checks metal-check-skew metal-equivalence metal-changes \
-	    metal-changes-bad metal-port-compare metal-port-compare-bad check-views-metal
+	    metal-changes-bad metal-port-compare metal-port-compare-bad metal-bench-bad check-views-metal
+
+# ----------------------------------------------------------------------
+# Bench of the revision against bad copies
+# ----------------------------------------------------------------------
+
+.PHONY: metal-bench-bad
+
+# Each copy of the revised RTL must fail the bench with its own message: one
+# in which any double error sets bit 4, one in which data bit 0 clears it, and
+# one in which a clear wins over a new event. Each case is a sed script in
+# tests/cases/ on the core-side register block, whose first line gives the
+# message expected.
+metal-bench-bad: metal-sources
+	rm -rf build/metal_bench_bad
+	failed=; \
+	for case in tests/cases/metal_bench_*.sed; do \
+	    name=$$(basename $$case .sed); folder=build/metal_bench_bad/$$name; \
+	    expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	    mkdir -p $$folder; cp -r $(METAL)/rtl $(METAL)/tb $$folder/; \
+	    sed -i -f $$case $$folder/rtl/amo_apb_core.sv; \
+	    if cmp -s $(METAL)/rtl/amo_apb_core.sv $$folder/rtl/amo_apb_core.sv; then \
+	        echo "== $$name: the script changed nothing"; failed="$$failed $$name"; continue; \
+	    fi; \
+	    sed 's#$(METAL)/#'$$folder'/#g' $(METAL)/design.json > $$folder/design.json; \
+	    if scripts/bench_runs --design $$folder/design.json --out $$folder/runs > $$folder/run.log 2>&1; then \
+	        echo "== $$name: the bench passed a bad copy"; failed="$$failed $$name"; \
+	    elif grep -q "$$expect" $$folder/runs/*.log; then \
+	        echo "== $$name: refused"; grep -h -m 1 "$$expect" $$folder/runs/*.log | head -1; \
+	    else \
+	        cat $$folder/run.log; echo "== $$name: refused, but not with '$$expect'"; failed="$$failed $$name"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bad copies not refused as expected:$$failed"; exit 1; fi
