@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// enable_cover_models.sv  Clock gate and SRAM models for the proof
+// enable_cover_models.sv  Clock gate, SRAM and revision models for the proof
 // ----------------------------------------------------------------------
 
 // ======================================================================
@@ -42,5 +42,19 @@ module amo_sram (
   enable_cover_free u_free (
     .value (rdata)
   );
+
+endmodule
+
+// ======================================================================
+// Revision cells
+// ======================================================================
+// The tie cells of the revision number, as the constant that they give
+module amo_revision #(
+  parameter logic [7:0] VALUE = 8'h01
+) (
+  output logic [7:0] revision
+);
+
+  assign revision = VALUE;
 
 endmodule
