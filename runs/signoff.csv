@@ -56,3 +56,22 @@ amo_fast,setup_slack_ns,0.046334
 amo_fast,synth_cells,31523
 amo_fast,timed_endpoints,38821
 amo_fast,wire_length_um,438032
+amo_fast_metal,bench_idle_end_ns,3322.2
+amo_fast_metal,bench_idle_start_ns,322.2
+amo_fast_metal,bench_read_merge_cycles,4
+amo_fast_metal,bench_update_interval_cycles,2
+amo_fast_metal,bench_workload_end_ns,4600.2
+amo_fast_metal,bench_workload_start_ns,600.2
+amo_fast_metal,cell_area_um2,6166.35
+amo_fast_metal,core_area_um2,35251.5
+amo_fast_metal,die_area_um2,36089.7
+amo_fast_metal,excepted_endpoints,148
+amo_fast_metal,exceptions,26
+amo_fast_metal,hold_slack_ns,0.0019
+amo_fast_metal,max_delays_ns,16.5
+amo_fast_metal,period_ns,1
+amo_fast_metal,power_mw,60.6832
+amo_fast_metal,setup_slack_ns,0.034997
+amo_fast_metal,synth_cells,31454
+amo_fast_metal,timed_endpoints,38965
+amo_fast_metal,wire_length_um,442771
