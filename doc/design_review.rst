@@ -21,7 +21,10 @@ changes (section 13) before they were written. The narrowed macro read of
 S1 was written after that check and checked on its own afterwards (S8).
 P1 to P4 came from the same check of the plan to bring the grade back to
 exact macro reads, and P5 to P8 from a second check of that plan, with its
-enable equations, before its RTL was written. A finding is serious
+enable equations, before its RTL was written. V1 to V6 came from the same
+check of the plan of the spare-cell field and the metal revision
+(Insolation-AMO Specification, section 14), and V7 to V13 from a second,
+separate check of that plan before its RTL patch was written. A finding is serious
 when it gives wrong data, a hang or a missed limit, and minor otherwise.
 Each fix is now part of the Insolation-AMO Specification or the
 Insolation-AMO Interface. The status column gives the test or run that closed each row, or why it
@@ -575,3 +578,135 @@ The findings are listed below.
        three edges after another, and ``make fast-enable-cover-bad``
      - closed: the three spacing assertions are proved, and a copy that
        may start two edges after t0 is refused
+   * - V1
+     - A clear of ``ERR_STICKY`` bit 3 cannot be made in metal. The APB side
+       holds only ``apb_pwdata[2:0]``, ``[6:4]`` and ``[8]``, so a write of
+       0x8 reaches the core side with no bit to clear, and holding the pin
+       needs flops on ``apb_pclk`` and in the synchroniser.
+     - serious
+     - The new field is bit 4, whose write bit already crosses as the held
+       column field.
+     - metal revision's bench: the clears and the clear swept against an
+       update (``ecc`` and ``directed`` runs)
+     - closed: both pass on the revised RTL and its netlists (run M1), and
+       ``make metal-bench-bad`` refuses copies that clear bit 4 by data bit
+       0 or let a clear win over a new event
+   * - V2
+     - An event register on the gated ``control_clock`` in the RTL is not
+       equivalent to a spare flop on ``core_clk``: idle with the register
+       at 1, the RTL sets the bit again after each clear, the netlist does
+       not.
+     - medium
+     - Every new register is in the core-side block on the ungated
+       ``core_clk``, fed by a combinational t2 term of the race controller.
+     - sign-off's ``equiv`` and ``rtl``, ``make metal-equivalence``
+     - closed: all three pass on run M1
+   * - V3
+     - Spare flops outside the chains leave the logic of a change
+       untestable and fail the chain-coverage check.
+     - medium
+     - The spare flops are stitched into the ``core_clk`` chains with D tied
+       low, so a change rewires D and QN loads only.
+     - scan shift check on the grade and the metal revision, floorplan
+       check's chain items
+     - closed: 8,403 of 8,403 scan flops shift in both (runs F6, M1)
+   * - V4
+     - Hold cannot be repaired in metal, and incremental routing moves
+       neighbouring wires and clock trunks even when they are fixed, while
+       the grade has under 2 ps of hold slack at FF.
+     - medium
+     - The changed nets are routed in a session from the DEF in which every
+       other net is a special net, and their routes are spliced back.
+     - ``make metal-changes``, sign-off's hold at FF on the metal revision
+     - closed: only the 46 changed nets with wires have other wires, and
+       hold passes (run M1)
+   * - V5
+     - The smallest drives (``xp``, ``x1p``) are barred by synthesis for
+       pin access, so such spares would be cells that no netlist uses and
+       that the router may not reach.
+     - minor
+     - Each spare is the smallest master that synthesis may use.
+     - floorplan check's mix item, the metal route
+     - closed: the mix passes and the changed nets route with no
+       violation (run M1)
+   * - V6
+     - The idle ratio with the field was rounded down to 6.5%.
+     - minor
+     - The plan gives 6.6%.
+     - idle-power check on the grade
+     - closed against the 15% limit at 7.65% (run F6); the estimate of 6.6%
+       was missed, since the field's clock costs 0.30 mW, not 0.1 to 0.2
+       (Specification, section 14.2)
+   * - V7
+     - The new logic taps registers of the race controller and the
+       register block, whose outputs cannot be resized. A tap on the far
+       register output itself puts a long wire on paths that it already
+       drives, and the bit read path adds gates behind a late
+       signal. A tap on the count load alone is also 1 for a read, eviction
+       or probe that meets one bad word, which is the wrong function.
+     - serious
+     - The event is a combine's t2 registered beside the count that it
+       loads. Each register is tapped on the net of its buffer tree
+       nearest the spare; the event flop and its gates stand by the race
+       controller; a NAND2 takes the read-data inverter's input in its
+       place. The metal stage stops on any missed path.
+     - run M1's timing; bench tests of a read, probe, eviction and operator
+       change
+     - closed: taps on the register outputs first gave -97.5 ps at the read
+       data and -48.7 ps at ``north_probe_ready``; with the fix the flow
+       reads +28.9 ps and sign-off passes; ``make metal-bench-bad`` refuses
+       a copy in which a read sets bit 4
+   * - V8
+     - A 30 um grid has at most eight columns over 237 um, so whole
+       channels of the macro rows get no group and their far ends are more
+       than 21 um of wire from one.
+     - medium
+     - Groups stand at the centres of tiles of each band and of every
+       channel, each tile's half width and half height adding up to at
+       most 28 um, a distance along x and y.
+     - floorplan check's grid and group items, and its refusal of a
+       placement without group 17
+     - closed: 35 groups in place on the placed and final databases (run
+       F6)
+   * - V9
+     - Cells added after global placement are missed by a stitching and a
+       CI check that come earlier, and ``dont_touch`` does not stop moves.
+     - medium
+     - The field is placed between global placement and stitching, so CI's
+       floorplan check on the placed database holds it. The flops cannot be
+       resized, since repairs bar every scan flop, and the grid allows 6 um
+       of legalisation.
+     - floorplan check in CI and on the final database
+     - closed: every spare within 6 um of its centre on both (run F6)
+   * - V10
+     - The specification gave no outcome for bit 4 under an APB reset alone
+       with a clear in flight.
+     - medium
+     - An APB reset leaves bit 4, and an abandoned clear takes effect whole
+       or not at all, as for bits 2:0 (Interface, section 8.3).
+     - metal revision's bench, ``apb_reset`` run; sign-off's crossing
+       check on the metal revision
+     - closed: 16 abandoned clears pass, and crossings pass (run M1)
+   * - V11
+     - Every spare flop is on ``core_clk``, so a change that needs a flop
+       on ``apb_pclk`` cannot be made in metal.
+     - minor
+     - None in release 1.3: the limit is stated in the Integration Notes,
+       section 12.2.
+     - none
+     - open: stated as a limit
+   * - V12
+     - The mix is 13 cells a group, not 15, and one tie drives 23 inputs.
+     - minor
+     - The figures are 35 groups and 455 cells. One tie is kept, since
+       sign-off holds no fanout limit below that.
+     - sign-off's electrical check on the grade
+     - closed: passes (run F6)
+   * - V13
+     - Antenna repair in the metal stage would insert diode cells, a base
+       layer change.
+     - minor
+     - The metal stage runs no antenna repair.
+     - sign-off's ``frozen`` check on the metal revision
+     - closed: no cell added (run M1); the kit has no antenna rules, so
+       sign-off's antenna check does not apply

@@ -13,11 +13,12 @@ Insolation-AMO Integration Notes
 Insolation-AMO (top module ``amo``) is the update-only line cache and merge
 engine of one L2 slice, a flat ASAP7 block with 20 SRAM macros
 (``fakeram_256x64``), clocked by ``core_clk`` at 850 MHz and ``apb_pclk`` at
-200 MHz. It comes as two databases with one outline, pin map and power
+200 MHz. It comes as four databases with one outline, pin map and power
 grid. The frozen database is the signed-off design, built by ``make final``
 in ``build/final/``, with the poison outputs tied low. The ECO database is
 built from it by ``make eco`` in ``build/eco/final/`` and drives the poison
-outputs (section 10). Coordinates are in um from the lower left corner of
+outputs (section 10). The 1.0 GHz grade and its metal revision are
+described in sections 11 and 12. Coordinates are in um from the lower left corner of
 the die, the block's origin.
 
 Unless a figure names another source, it comes from run C1, the
@@ -483,3 +484,123 @@ estimate, as in section 9. The grade's chains hold 8,333 scan flops, so
 the tester needs the grade's own chain lengths, from
 ``build/fast/stitch/stitch.log``, and polarities, from the scan shift check
 (``build/checks_fast/scan_shift/``).
+
+--------------------------------------------
+12  Spare cells and the metal revision
+--------------------------------------------
+
+Release 1.3 revises the 1.0 GHz grade in place with a spare-cell field and
+revision cells in its base layers, and adds a fourth database, the metal
+revision ``amo_fast_metal``, built by ``make metal`` in
+``build/fast_metal/final/`` on the grade's final database and signed off by
+``signoff/amo_fast_metal.toml``. Its views are written by
+``make views-metal`` into ``build/views/metal/``. The field and the
+revision cells are specified in the Insolation-AMO Specification, section
+14. Figures of the grade come from run F6 and of the metal revision from
+run M1.
+
+12.1  Where the spare groups stand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The field has 35 groups, named ``spare_00`` to ``spare_34`` from south to
+north and west to east. Each group's cells are ``spare_NN_inv_0`` and
+``_1``, ``_nand2_0`` and ``_1``, ``_nor2_0`` and ``_1``, ``_aoi22_0``,
+``_oai22_0``, ``_xor2_0``, ``_buf_0``, ``_flop_0`` and ``_1``, and
+``_tielo``, whose output net is ``spare_NN_low``. The centres of the groups
+are given below. Every cell of a group stands within 6 um of its centre.
+
+=======  ==========================================  ==================  ========
+Groups   Region                                      x (um)              y (um)
+=======  ==========================================  ==================  ========
+00-04    south band                                  24.8 to 214.7,      4.3
+                                                     every 47.5
+05-09    channels of the south macro row             24.8 to 214.7,      29.4
+                                                     every 47.5
+10-16    middle band, lower row                      18.0 to 221.5,      62.1
+                                                     every 33.9
+17-23    middle band, upper row                      18.0 to 221.5,      83.2
+                                                     every 33.9
+24-28    channels of the north macro row             24.8 to 214.7,      115.8
+                                                     every 47.5
+29-34    north band                                  20.9 to 218.7,      143.6
+                                                     every 39.6
+=======  ==========================================  ==================  ========
+
+12.2  How a change uses the field
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal change is written as a table of gates and flops, each mapped onto a
+named spare of its kind in the group nearest to the registers that it sits
+by, as ``flow/metal_netlist.tcl`` does for release 1.3. A used input is moved
+from the group's tie net to its signal, and a used output gets a net. A
+spare flop keeps its clock, its scan enable and its place in its chain: D
+is moved to the new logic and QN gains loads beside the next flop's SI, so
+the clock tree and the chains stay as signed off. The AOI22 and OAI22 serve
+as a NOR2 or NAND2 with paired inputs, the tie as a constant, and the
+buffer to repair a new path's hold or slew. A register is best tapped on the
+net of its buffer tree whose driver stands nearest, since a long wire on a
+register output slows the paths that it already drives. Only the spare
+flops are on ``core_clk``, the ungated clock; a change that needs a flop on
+``apb_pclk`` or on a gated clock cannot be made in metal.
+
+12.3  Revision cells
+~~~~~~~~~~~~~~~~~~~~
+
+Bits 7:0 of ``ID`` come from the tie cells
+``u_apb.u_revision.g_bit[b].u_high`` and ``.u_low``, one pair a bit, each
+pair side by side. The tie that drives ``u_apb.revision[b]`` sets the bit,
+and the other's output is free. A revision change swaps the two nets of a
+pair, so it changes metal only. The grade reads 0x414D_4F01 and the metal
+revision 0x414D_4F02, whose bits 0 and 1 are swapped.
+
+12.4  Chains of the grade and the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 70 spare flops are in the eight ``core_clk`` chains, which now hold
+8,314 flops. The metal revision uses two spare flops where they stand, so
+its chains are the grade's. The chains of both, from
+``build/fast/stitch/stitch.log`` and the scan shift checks
+(``build/checks_fast/scan_shift/`` and ``build/checks_metal/scan_shift/``),
+are given below. The pins are those of section 7.
+
+=====  ========  ======  ========
+Chain  Clock     Flops   Output
+=====  ========  ======  ========
+0      core_clk  1,040   true
+1      core_clk  1,039   inverted
+2      core_clk  1,039   inverted
+3      core_clk  1,039   inverted
+4      core_clk  1,040   true
+5      core_clk  1,039   inverted
+6      core_clk  1,039   inverted
+7      core_clk  1,039   inverted
+8      apb_pclk  89      inverted
+=====  ========  ======  ========
+
+12.5  The four databases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All four databases have the same outline, pin map, macro placement and
+power grid, and take the same place on the chip. What differs is given
+below.
+
+============================  ==============  ==============  ==============  ==================
+Item                          Frozen          ECO             Grade           Metal revision
+============================  ==============  ==============  ==============  ==================
+Sign-off level                ``amo``         ``amo-eco``     ``amo_fast``    ``amo_fast_metal``
+Build                         ``make final``  ``make eco``    ``make          ``make metal``
+                                                              fast-final``
+``core_clk`` period           1.176 ns        1.176 ns        1.0 ns          1.0 ns
+Poison outputs                tied low        driven          driven          driven
+``ID``                        0x414D_4F01     0x414D_4F01     0x414D_4F01     0x414D_4F02
+``ERR_STICKY`` bit 4          reads 0         reads 0         reads 0         dropped operand
+Spare field, revision cells   none            none            35 groups, 8    the same, 21
+                                                              pairs           spares and 2
+                                                                              pairs used
+Base layers                   own             own             own             the grade's
+Scan chains                   section 7       section 7       section 12.4    section 12.4
+============================  ==============  ==============  ==============  ==================
+
+The metal revision changes no cell and no wire outside the nets of the
+change, which ``metal/changes.txt`` lists with the layers on which their
+wires differ.

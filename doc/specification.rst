@@ -1384,8 +1384,9 @@ Interface, section 1). What differs between the grades is listed below.
 Item                     850 MHz grade                   1.0 GHz grade
 =======================  ==============================  ==================================
 ``core_clk`` period      1.176 ns                        1.0 ns
-RTL                      frozen RTL, and the ECO's       frozen RTL with the ECO's patch
-                         patch in the ECO database       and ``fast/timing_rtl.patch``
+RTL                      frozen RTL, and the ECO's       frozen RTL with the ECO's patch,
+                         patch in the ECO database       ``fast/timing_rtl.patch`` and
+                                                         ``fast/revision_rtl.patch``
 Constraints              ``amo_func.sdc``,               ``amo_fast_func.sdc``,
                          ``amo_shift.sdc``               ``amo_fast_shift.sdc``
 Synthesis                ECO built like the frozen run   operators built for 1.0 ns
@@ -1562,11 +1563,159 @@ macros, the grade's power in the workload is 60.38 mW against the goal of
 13.5  Layout
 ~~~~~~~~~~~~
 
-The grade keeps the released floorplan, power grid and clock structure,
-and its settings file changes none of the released settings. Its synthesis
-gives 31,523 cells (run F4), 1% more than the ECO's, and the utilisation
-at the floorplan is 53.97% in the released core, against the 54% at which
-the outline was frozen. The floorplan check holds outline, pins and macros
-to the released floorplan and reports that figure instead of holding it to
-54%. Routed, the grade uses 57.5% of the core with no global-route
-overflow.
+The grade keeps the released floorplan, power grid and clock structure.
+Its settings file adds the spare-cell field of section 14.2 and keeps 4 ps
+of hold margin in the routed repair rounds instead of 3 ps, since sign-off
+read one data macro input 3.3 ps below the flow's extracted slack in the
+first layout with the field (run F5). Its synthesis gives 31,559 cells
+(run F6), 1% more than the ECO's, and the utilisation at the floorplan is
+53.98% in the released core, against the 54% at which the outline was
+frozen. The floorplan check holds outline, pins and macros to the released
+floorplan and reports that figure instead of holding it to 54%. Routed,
+the grade uses 57.7% of the core with no global-route overflow (run F6).
+
+--------------------------------------------
+14  Spare cells and the metal revision
+--------------------------------------------
+
+14.1  Revision cells
+~~~~~~~~~~~~~~~~~~~~
+
+Bits 7:0 of ``ID`` come from ``amo_revision``, a wrapper that holds a
+TIEHIx1 and a TIELOx1 for each bit and connects the one that its value
+names. Synthesis keeps both cells of every bit and the eight bit nets, so
+no bit folds into the read multiplexer, and the free tie's output stays
+unconnected. The spare stage places each free tie beside the one in use,
+near the APB response register. A metal change of a bit swaps the nets of
+its two ties, which are at most 3 um apart. The grade reads revision 0x01
+and the metal revision 0x02.
+
+14.2  Spare-cell field
+~~~~~~~~~~~~~~~~~~~~~~
+
+The field lets a change of a few tens of gates anywhere in the
+standard-cell area be made in metal alone. Every group holds the cells
+below. Each logic cell is the smallest master that synthesis may use (the
+``xp`` and ``x1p`` sizes are barred), in the threshold flavour that most
+logic cells within the reach of the group have. The flops are the design's
+most common scan flop.
+
+==========  =====  ================  ==========================================
+Cell        Count  Master            Use
+==========  =====  ================  ==========================================
+Inverter    2      INVx1             logic
+NAND        2      NAND2x1           logic
+NOR         2      NOR2x1            logic
+AOI         1      AOI22x1           logic, or a NOR2 with paired inputs
+OAI         1      OAI22x1           logic, or a NAND2 with paired inputs
+XOR         1      XOR2x1            logic
+Buffer      1      BUFx2             repair of a new path's hold or slew
+Scan flop   2      SDFHx1_ASAP7_75t  registers, in the chains
+Tie         1      TIELOx1           ties every input of the group, and serves
+                                     a change as its constant
+==========  =====  ================  ==========================================
+
+The groups are placed after global placement, so that legalisation moves
+the logic around them, and before the chains are stitched. The
+standard-cell area is cut into regions found from the macros: the south,
+middle and north bands and the ten channels, each kept clear of the macro
+halos. Each region is cut into the fewest equal tiles whose half width and
+half height add up to at most 28 um, and a group stands at each tile's
+centre. Every row site then lies within 28 um of a group's centre along x
+and y, as a wire runs. The cuts are given below.
+
+===========  ===================  =====  ==========================
+Region       Size (um)            Tiles  Groups
+===========  ===================  =====  ==========================
+South band   237.4 x 6.5          5 x 1  5
+Middle band  237.4 x 42.2         7 x 2  14
+North band   237.4 x 11.5         6 x 1  6
+Channels     11.9 x 42.0, ten     1 x 1  10
+Field                                    35 groups, 455 cells
+===========  ===================  =====  ==========================
+
+Logic cells and ties are ``dont_touch``, their inputs tied low and their
+outputs unconnected. The flops are left free of ``dont_touch``, because the
+tree builder stops on one. They are clocked from the start on the ungated
+``core_clk``, with D on the group's tie and SE on ``scan_en``, and are
+stitched into the eight ``core_clk`` chains by location like every other
+flop. A change rewires D and adds loads on QN, so the clock tree and the
+chains stay as signed off. The floorplan check holds the field on the
+placed and on the final database: the mix and flavour of each group, each
+cell within 6 um of its group's centre, every spare placed, free logic
+outputs, inputs and flop D on the group's tie, every spare flop on the
+ungated ``core_clk`` and in a chain, and the revision pairs.
+
+The field's cost is given below, from sign-off's power by instance and
+the project's idle-power check, against release 1.2's grade (runs C4 and
+F6). The macros' figures rest on the typical-only SRAM view and are
+estimates.
+
+================================  =============  =============  ===========
+Figure                            Release 1.2    With the       Plan
+                                                 field (F6)
+================================  =============  =============  ===========
+Power in the workload             60.38 mW       60.68 mW       60.6 mW
+Spare cells' own power            none           0.085 mW       
+Clock tree power                  2.06 mW        2.23 mW        
+Standard cells in the workload    10.30 mW       10.60 mW       
+Standard cells when idle          0.49 mW        0.81 mW        
+Idle against the workload         4.71%          7.65%          6.6%
+Cells placed                      38,067         38,784         38,500
+Routed utilisation                57.5%          57.7%          57.7%
+================================  =============  =============  ===========
+
+The field costs about 0.30 mW in both runs, since its clock runs in both:
+0.085 mW in the 70 spare flops and about 0.17 mW in the ungated tree,
+which now reaches 35 more places. That is more than the plan's estimate of
+0.1 to 0.2 mW, and the idle ratio is one point above its estimate of
+6.6%, but the grade stays 1.32 mW under its power goal of 62.0 mW and
+well under the 15% limit of idle power. Tied spare clocks would save the
+0.30 mW, but they would take the spare flops out of the chains and take
+the clock tree out of the frozen list of every metal change that uses a
+flop, so the clocked field is kept.
+
+14.3  Change of the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal revision ``amo_fast_metal`` adds bit 4 of ``ERR_STICKY``
+(Insolation-AMO Interface, section 8.3) and the revision 0x02. In the RTL
+(``metal/dropped_rtl.patch`` on the grade's RTL) the race controller gives
+``combine_at_t2``, a combine in t2, and the core-side register block
+registers it on the ungated ``core_clk`` as ``combine_seen``, at the edge
+that loads the slot's ``uncorrected_count``. A combine reads one word, so a
+count above 0 in the next cycle is the drop term of its column: a double
+error in its word that was not forwarded. ``dropped`` is set from that,
+in the cycle in which bit 1 is set from the same count, cleared by a write
+whose bit 4 (the held column field) is 1, with a new event winning, and
+cleared by the core reset. Both new registers are on the ungated clock, so
+that the spare flops are equivalent to them. The read data's bit 4 takes
+``dropped`` in reads of ``ERR_STICKY``.
+
+The netlist change (``flow/metal_netlist.tcl``) writes this logic as 19
+gates and 2 flops and maps each onto the spare of its kind nearest to the
+registers it sits by. The event flop and its gates stand by the race
+controller, the sticky flop, the clear and the read path by the core-side
+block. Each register is tapped on the net of its buffer tree, of the same
+polarity, whose driver stands nearest, so that no register output gains a
+long wire. The read-data flop's D comes from an inverter late in the
+cycle, so a NAND2 takes that inverter's input in its place, and the new
+term adds one gate to that path. The spares used are listed in
+``metal/changes.txt``.
+
+14.4  Layout of the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision starts from the grade's final database and changes no cell.
+The changed nets are routed in a session read from the DEF in which every
+other net is a special net with its shapes as special wires, since the
+router moves neighbouring wires and clock trunks even when they are fixed.
+Their new routes are spliced into the changed DEF, and the final database
+is read from it. ``scripts/metal_changes`` compares the result with the
+grade: no cell added, removed, resized or moved, equal pins and supply
+nets, and wires that differ only on the changed nets. The sign-off
+configuration keeps ports, pins, pin order, outline, placement, base layers
+and the clock tree from the grade's final database, with goals of zero
+cells added, removed, resized and moved. A new path that missed timing
+would be repaired by another route or a spare buffer, never by a new cell
+or a resize, so the stage stops on it.

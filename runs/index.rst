@@ -16,9 +16,9 @@ hold figures before that stage are for information only. Area is standard
 cells plus macros as the placer reports it. Each run has a short record,
 named in the last column. Power is that of the sustained workload at the
 typical corner, from sign-off unless the record says otherwise. Runs F1 to
-F4 are of the 1.0 GHz grade and are timed against its 1.0 ns period. Runs
-C3, R3, C4 and R4 give the frozen, ECO and grade databases in that order,
-each at its own period.
+F6 are of the 1.0 GHz grade and are timed against its 1.0 ns period, and
+run M1 is its metal revision. Runs C3, R3, C4 and R4 give the frozen, ECO
+and grade databases in that order, each at its own period.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +304,33 @@ each at its own period.
      - 0
      - 20,025, 20,073, 20,259
      - Clean-checkout sign-off and release 1.2
+   * - F5
+     - grade with the spare field and revision cells, routed; whole sign-off (FAIL: hold by 0.05 ps)
+     - +29.6 (flow), +35.6 (sign-off)
+     - 0
+     - +2.9 (flow), -0.05 (sign-off)
+     - 60.67
+     - 0
+     - 0
+     - 20,343
+     - The 1.0 GHz grade with the spare-cell field
+   * - F6
+     - grade with 4 ps routed hold margin; whole sign-off (PASS)
+     - +29.6 (flow), +35.6 (sign-off)
+     - 0
+     - +4.0 (flow), +1.9 (sign-off)
+     - 60.68
+     - 0
+     - 0
+     - 20,350
+     - Closure of the grade with the spare field
+   * - M1
+     - metal revision on F6, routed; whole sign-off (PASS with --record)
+     - +28.9 (flow), +35.0 (sign-off)
+     - 0
+     - +3.8 (flow), +1.9 (sign-off)
+     - 60.68
+     - 0
+     - 0
+     - 20,350
+     - The metal-only revision on F6

@@ -8,11 +8,13 @@ SRAM macros, sends a partial line home on eviction or probe, and answers a
 local read by merging the home's reduced line with its own partial. A
 stored word read with an uncorrectable error is poisoned on the outgoing
 line instead of merged. It is one flat ASAP7 block, at 850 MHz and, in a
-second speed grade that replaces it in place, at 1.0 GHz.
+second speed grade that replaces it in place, at 1.0 GHz. The 1.0 GHz grade
+carries a field of spare cells and revision cells in its base layers, and a
+metal-only revision of it adds an error bit.
 
-![Routed layout of the 1.0 GHz grade, run C4](doc/images/amo_routed.png)
+![Routed layout of the 1.0 GHz grade, run F6](doc/images/amo_routed.png)
 
-The picture shows the routed 1.0 GHz grade of run C4: the north macro row
+The picture shows the routed 1.0 GHz grade of run F6: the north macro row
 (way 0) and the south row (way 1) in mirrored pairs, the middle band with
 the word columns' decoders, lanes and snapshots, and each word's 64-bit
 line bits running over its column on M5 and M7 (`make readme-picture`
@@ -20,47 +22,49 @@ makes it from the flow's own picture).
 
 ## Status
 
-**Release 1.2.** The block is handed over as three databases with one
-outline, pin map and power grid:
+**Release 1.3, not yet released.** The block is handed over as four
+databases with one outline, pin map and power grid:
 
 - the frozen database (`make final`), the signed-off 850 MHz design of the
   frozen RTL, with the poison outputs tied low;
 - the ECO database (`make eco`), the frozen database with the late change
   that poisons uncorrectable words, taken as a scripted ECO;
 - the 1.0 GHz grade (`make fast-final`, sign-off level `amo_fast`), the
-  ECO's RTL with three timing changes of its own, synthesised and laid out
-  at 1.0 ns on the released floorplan, which drops into the same place on
-  the chip.
+  ECO's RTL with the timing changes of its own and eight revision tie
+  pairs, laid out at 1.0 ns on the released floorplan with a field of 35
+  spare-cell groups (Insolation-AMO Specification, section 14);
+- the metal revision (`make metal`, sign-off level `amo_fast_metal`), the
+  grade's final database with `ERR_STICKY` bit 4 (dropped operand) and
+  revision 0x02 built from 21 spare cells, two tie swaps and new metal
+  only: no cell added, removed, resized or moved, and only the 48 changed
+  nets with other wires (`metal/changes.txt`).
 
-Release 1.2 revises the 1.0 GHz grade for power and leaves the RTL and
-both 850 MHz databases as they were in release 1.0.1. Release 1.1's grade
-read both ways of the data and check macros in every slot and drew
-68.21 mW in the sustained workload. Release 1.2's grade clocks only the
-macros that a slot loads, as the 850 MHz RTL does, and enables each way's
-macros from that way's own tag compare without the parity check, so the
-lookup still meets 1.0 ns. It draws 60.38 mW against the specification's
-goal of 62.0 mW (Insolation-AMO Specification, sections 13.3 and 13.4).
-A formal proof, `make fast-enable-cover`, shows for every content of the
-tag macros that each macro whose output a slot loads was enabled and
-clocked. Release 1.1's grade stays buildable from its commit, `6bd5a6f`.
+In the working build, the grade gave **SIGNOFF PASS** in run F6 and the
+metal revision gave **SIGNOFF PASS** with `--record` in run M1, with every
+own check of both passing: idle ratio, SLVT share, skew, scan shift,
+four-state reset, floorplan and field, port comparison, other-way test,
+covering proof, equivalence and the revision's change list. The frozen and
+ECO databases rebuilt after this release's flow changes gave final DEFs
+equal, byte for byte, to those of run C1, and rtl/, the frozen constraints
+and the ECO's patches did not change. The clean-checkout
+`make signoff SIGNOFF_FLAGS=--record` of the four databases and
+`signoff run --release` have not been run for release 1.3, so the release
+is not made; they are the next step. Release 1.2's grade stays buildable
+from its commit, `6c2bc59`. No row stands in `tb/pending` or
+`signoff/pending`.
 
-One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
-`a6db511` with an empty `build/` rebuilt the three databases from
-committed files and gave **SIGNOFF PASS** for `signoff/amo.toml`,
-`signoff/amo_eco.toml` and `signoff/amo_fast.toml`, with every own check
-passing and refusing its bad input (run C4, 33 of 33 steps in 70 minutes).
-Its frozen and ECO final DEFs are the same, byte for byte, as those of run
-C1, and its grade DEF is the same as that of run F4. The three
-configurations then passed `signoff run --release` at commit `9cd0b3f`
-with the lock compared (run R4). The power goal stood in `tb/pending`
-from the lock's change at commit `3146461` until run F4 met it, and its
-row was removed at commit `a6db511`. At the release no row stands in
-`tb/pending` or `signoff/pending`, and the points that stay open are
-listed below.
+Release 1.2 revised the 1.0 GHz grade for power: it clocks only the
+macros that a slot loads and enables each way's macros from that way's
+own tag compare without the parity check, and a formal proof,
+`make fast-enable-cover`, shows for every content of the tag macros that
+each macro whose output a slot loads was enabled and clocked. Release
+1.3's field adds about 0.30 mW (60.68 mW against the goal of 62.0 mW) and
+raises the idle ratio from 4.71% to 7.65%, above the plan's estimates of
+0.1 to 0.2 mW and 6.6% and inside the 15% limit (runs F5 and F6).
 
 RTL is frozen at commit `6bc1d29`, and `rtl/` has not changed since: the
-late change is a patch in `eco/`, and the grade's changes a patch in
-`fast/`, that make applies to copies. The outline derived from the frozen
+late change is a patch in `eco/`, the grade's changes patches in `fast/`
+and the metal revision's patches in `metal/`, that make applies to copies. The outline derived from the frozen
 synthesis at 54% utilisation near 1.6:1 is fixed in `flow/outline.tcl` and
 stands in the specification's limits of both grades:
 
@@ -70,7 +74,8 @@ stands in the specification's limits of both grades:
 | Core | 237.384 | 148.500 | 35,251.5 |
 
 The grade's RTL differs from the ECO's in three places, each with its
-reason from run F1 (Insolation-AMO Specification, section 13.3): each
+reason from run F1 (Insolation-AMO Specification, section 13.3), and in
+its revision cells (section 14.1): each
 way's data and check macros are enabled from that way's compare without
 parity, so the parity tree and the way choice reach no macro enable; the
 home-line registers and the branch gates open while an entry awaits its
@@ -80,15 +85,28 @@ and netlists, and the ports of the grade's RTL equal those of the ECO's in
 the nine runs without upsets (`make fast-port-compare`). The ECO changed
 no port, pin, pin position, outline or macro, and its changed instances
 and nets are listed in [`eco/changes.txt`](eco/changes.txt). The chip
-team's notes on placing and connecting the block, its views and what
-differs between the three databases are in
+team's notes on placing and connecting the block, its views, the spare
+field and what differs between the four databases are in
 [`doc/integration.rst`](doc/integration.rst).
 
 ## Open points and known limits
 
 - All macro figures, and so the grade's power against its goal, rest on
   the typical-only SRAM view and the fixed figure of the limits, and are
-  estimates. The goal is met with 1.62 mW to spare (run F4).
+  estimates. The goal is met with 1.32 mW to spare (run F6).
+- Release 1.3 has not had its clean-checkout `make signoff` or its
+  release runs; the figures of the grade and the metal revision come from
+  runs F6 and M1 in the working build.
+- The spare field's clock costs about 0.30 mW in the workload and when
+  idle, above the plan's estimate of 0.1 to 0.2 mW, and the idle ratio is
+  7.65% against the planned 6.6% (limit 15%). Tied spare clocks would
+  save it at the price of the chains and a frozen clock tree, and were
+  not taken (runs F5, F6).
+- Every spare flop is on the ungated `core_clk`, so a change that needs a
+  flop on `apb_pclk` or behind a clock gate cannot be made in metal.
+- The metal stage stops on a missed path instead of repairing it; run M1
+  needed no repair. The project's equivalence check of the metal revision
+  proves it only without the synthesis stages as hints (run M1).
 - A slot in which a tag upset leaves a way with bad parity still matching
   reads that way's word and check macro once more than the exact lookup
   needs. The bench's upsets run shows 24,707 such slots (run F4). This
@@ -146,37 +164,39 @@ differs between the three databases are in
 ## Targets and results
 
 Each figure below names the run that measured it. Runs are listed in
-`runs/index.rst` with their records, and the sign-off figures of the three
-configurations are kept in `runs/signoff.csv`. Timing through the SRAM
+`runs/index.rst` with their records, and the recorded sign-off figures of
+the configurations are kept in `runs/signoff.csv`. Timing through the SRAM
 macros rests on their typical-only view, derated by 10%, so it is an
 estimate, as are power and IR drop, which include the macros as their
 activity plus the fixed figure of the limits (1.2 mW each at 850 MHz,
 1.412 mW at 1.0 GHz).
 
-| Target | Limit | Frozen (C4) | ECO (C4) | 1.0 GHz grade (C4) |
-|---|---|---|---|---|
-| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +41.3 ps at 1.176 ns | +31.8 ps at 1.176 ns | +46.3 ps at 1.0 ns |
-| Setup, shift, SS | slack >= 0 at 10 ns | +397.6 ps | +398.2 ps | +308.9 ps |
-| Hold, func and shift, FF | slack >= 0 | +1.0 ps | +1.5 ps | +1.5 ps |
-| Clock skew over all sinks, macros included | at most 80 ps | 21.3 ps at SS, 14.6 ps at FF (own check) | 21.1 ps at SS, 14.2 ps at FF (own check) | 22.9 ps at SS, 17.5 ps at FF (own check) |
-| Port registers from the mean clock arrival | 5% of the period | 11.5 ps (of 58.8) | 11.8 ps (of 58.8) | 11.8 ps (of 50.0) |
-| Clock-pin slew at TT | at most 60 ps | 30.2 ps | 31.0 ps | 31.3 ps |
-| Static IR drop per rail | at most 3% | 0.62% | 0.62% | 0.62% |
-| Power of the workload | at most 62.0 mW for the grade, no limit at 850 MHz | 51.46 mW | 51.50 mW | 60.38 mW, against 68.21 mW for release 1.1's grade (C3) |
-| Standard-cell idle power against the workload | at most 15% | 3.55% (own check) | 3.54% (own check) | 4.71% (own check) |
-| SLVT share of cells | at most 32% | 0.3% (own check) | 0.3% (own check) | 0.6% (own check) |
-| Update throughput | at most 2.0 cycles per update | 2.0 | 2.0 | 2.0 |
-| Read-merge latency without contention | at most 8 cycles | 4 | 4 | 4 |
-| Die area (frozen outline) | 36,089 to 36,090 um2 | 36,090 | 36,090 | 36,090 |
-| Ports, pins, pin order, outline as frozen | equal | n/a | equal | equal |
-| Utilisation, cells and macros over the core | 54% at the floorplan (frozen) | 57.2% routed | 57.3% routed | 53.97% at the floorplan, 57.5% routed |
-| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass |
-| Cells | at most 100,000, the specification's ceiling | 30,824 synthesized, 36,857 placed | 31,084 synthesized, 37,182 placed | 31,523 synthesized, 38,067 placed |
-| Coverage, lines and branches | at least 90% | 99.3%, 99.2% | 99.3%, 99.2% | 99.3%, 99.2% |
-| Mutants caught, all and control | 85% and 70% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Macros that a slot loads, enabled and clocked | every one, for every tag content | n/a | n/a | proved (`make fast-enable-cover`) |
-| ECO: cells added, removed, resized, moved | 510, 120, 20, 0 at most | n/a | 409, 84, 0, 0 | n/a |
-| ECO: nets rerouted | at most 1,500 | n/a | 1,095 | n/a |
+| Target | Limit | Frozen (C4) | ECO (C4) | 1.0 GHz grade (F6) | Metal revision (M1) |
+|---|---|---|---|---|---|
+| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +41.3 ps at 1.176 ns | +31.8 ps at 1.176 ns | +35.6 ps at 1.0 ns | +35.0 ps at 1.0 ns |
+| Setup, shift, SS | slack >= 0 at 10 ns | +397.6 ps | +398.2 ps | +311.4 ps | +311.2 ps |
+| Hold, func and shift, FF | slack >= 0 | +1.0 ps | +1.5 ps | +1.9 ps | +1.9 ps |
+| Clock skew over all sinks, macros included | at most 80 ps | 21.3 ps at SS, 14.6 ps at FF (own check) | 21.1 ps at SS, 14.2 ps at FF (own check) | 32.1 ps at SS, 20.2 ps at FF (own check) | 32.5 ps at SS, 20.2 ps at FF (own check) |
+| Port registers from the mean clock arrival | 5% of the period | 11.5 ps (of 58.8) | 11.8 ps (of 58.8) | 11.2 ps (of 50.0) | 11.2 ps (of 50.0) |
+| Clock-pin slew at TT | at most 60 ps | 30.2 ps | 31.0 ps | 30.6 ps | 30.6 ps |
+| Static IR drop per rail | at most 3% | 0.62% | 0.62% | 0.71% | 0.71% |
+| Power of the workload | at most 62.0 mW for the grade, no limit at 850 MHz | 51.46 mW | 51.50 mW | 60.68 mW, against 60.38 mW for release 1.2's grade (C4) | 60.68 mW |
+| Standard-cell idle power against the workload | at most 15% | 3.55% (own check) | 3.54% (own check) | 7.65% (own check) | 7.65% (own check) |
+| SLVT share of cells | at most 32% | 0.3% (own check) | 0.3% (own check) | 0.65% (own check) | 0.65% (own check) |
+| Update throughput | at most 2.0 cycles per update | 2.0 | 2.0 | 2.0 | 2.0 |
+| Read-merge latency without contention | at most 8 cycles | 4 | 4 | 4 | 4 |
+| Die area (frozen outline) | 36,089 to 36,090 um2 | 36,090 | 36,090 | 36,090 | 36,090 |
+| Ports, pins, pin order, outline as frozen | equal | n/a | equal | equal | equal |
+| Utilisation, cells and macros over the core | 54% at the floorplan (frozen) | 57.2% routed | 57.3% routed | 53.98% at the floorplan, 57.7% routed | 57.7% routed |
+| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass |
+| Cells | at most 100,000, the specification's ceiling | 30,824 synthesized, 36,857 placed | 31,084 synthesized, 37,182 placed | 31,559 synthesized, 38,784 placed | the grade's 38,784 |
+| Coverage, lines and branches | at least 90% | 99.3%, 99.2% | 99.3%, 99.2% | 99.3%, 99.2% | 99.3%, 99.2% |
+| Mutants caught, all and control | 85% and 70% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Macros that a slot loads, enabled and clocked | every one, for every tag content | n/a | n/a | proved (`make fast-enable-cover`) | RTL of the slots unchanged |
+| Spare field | 35 groups, every spare placed and in a chain (own check) | n/a | n/a | pass | 21 spares used |
+| ECO: cells added, removed, resized, moved | 510, 120, 20, 0 at most; 0, 0, 0, 0 for the metal revision | n/a | 409, 84, 0, 0 | n/a | 0, 0, 0, 0 |
+| ECO: nets rerouted | at most 1,500 (ECO) | n/a | 1,095 | n/a | 46 |
+| Base layers, placement and clock tree of the grade | equal | n/a | n/a | n/a | equal |
 
 The cell count per unit, against the plan, is in the Insolation-AMO
 Specification, section 10.3. The block is one flat level with no hardened
@@ -190,13 +210,14 @@ hierarchy that a partitioned design needs does not apply.
 | `rtl/` | SystemVerilog of the frozen block, one module per file |
 | `tb/` | top-level testbench, reference model and the SRAM simulation model |
 | `eco/` | the late change as RTL and testbench patches, its make rules and the list of changed instances |
-| `fast/` | the 1.0 GHz grade's RTL patch and its make rules |
+| `fast/` | the 1.0 GHz grade's RTL patches and its make rules |
+| `metal/` | the metal revision's RTL and testbench patches, its make rules and the list of its changes |
 | `doc/` | specification, interface, design review and integration notes |
 | `model/` | message and pipeline models of the protocol (`make model`) |
 | `constraints/` | SDC of the functional and scan-shift modes, for each grade |
 | `flow/` | layout scripts, one per stage and one per ECO step, with their settings, the grade's settings and the frozen outline |
 | `scripts/` | the project's own checks and small helpers of the build |
-| `signoff/` | sign-off configurations of the three databases and the specification's locked limits |
+| `signoff/` | sign-off configurations of the four databases and the specification's locked limits |
 | `runs/` | table of runs, their records and the recorded sign-off figures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `tests/cases/` | inputs that the project's own checks must refuse |
@@ -221,15 +242,17 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off checks of lock, design, testbench, coverage and
-mutants for the frozen RTL, the ECO's patched copy and the grade's, every
+mutants for the frozen RTL, the ECO's patched copy and the grade's, those
+of lock, design and testbench for the metal revision's copy, the revision's
+bench against three bad copies, every
 testbench run with four lanes and every run of both 850 MHz RTLs at a
 1.0 ns core period, the port comparison of the grade's RTL with the ECO's,
 the other-way test, the covering proof of the grade's macro enables, and
 for the frozen design and the grade the flow from synthesis to
 detailed placement, the equivalence of the placed netlist with its RTL,
-the early sign-off of the placed design and the floorplan check. Each own
-check also runs on its bad input. It ends with a count of passed and
-failed steps (about 16 minutes).
+the early sign-off of the placed design and the floorplan check, with the
+grade's spare field. Each own check also runs on its bad input. It ends
+with a count of passed and failed steps (about 18 minutes).
 
 Other targets:
 
@@ -239,7 +262,10 @@ Other targets:
 | `make final` | clock tree, routing, repair, final database, GDS and picture of the frozen design |
 | `make eco` | the ECO on the frozen final database, into `build/eco/` |
 | `make fast-place`, `make fast-final` | the 1.0 GHz grade to detailed placement, and to its final database and GDS, in `build/fast/` |
-| `make views` | hand-off views of the three databases in `build/views/frozen/`, `build/views/eco/` and `build/views/fast/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
+| `make metal` | the metal revision on the grade's final database, into `build/fast_metal/` |
+| `make metal-changes` | writes `metal/changes.txt` from the grade's and the revision's final DEFs |
+| `make metal-signoff` | the revision's sign-off run, own checks, skew, equivalence, change list, port comparison with the grade's RTL and views |
+| `make views` | hand-off views of the four databases in `build/views/frozen/`, `build/views/eco/`, `build/views/fast/` and `build/views/metal/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
 | `make check-views` | holds each view to its database |
 | `make eco-changes` | writes `eco/changes.txt` from the two final DEFs |
 | `make bench-four-lanes` | every testbench run with `LANES = 4` |
@@ -250,11 +276,11 @@ Other targets:
 | `make fast-power-split` | the grade's power by macro, gate group and unit, and the macro clock edges per slot kind against the ECO's RTL at 1.0 ns (outside CI) |
 | `make fast-baseline` | the ECO's RTL at 1.0 ns to the clock tree, with the exact enable's paths timed (outside CI) |
 | `make fast-signoff` | the grade's sign-off run, own checks, skew, floorplan, port comparison, equivalence and views |
-| `make signoff` | the three databases, their sign-off runs, equivalence, views and every own check, each with its bad input (about an hour) |
+| `make signoff` | the four databases, their sign-off runs, equivalence, views and every own check, each with its bad input (about 90 minutes) |
 | `make model` | the message and pipeline models (outside CI, about seven minutes) |
 
 `make signoff SIGNOFF_FLAGS=--record` also records the figures, and
-`SIGNOFF_FLAGS=--release` holds the three runs to the release bars. `build/`
+`SIGNOFF_FLAGS=--release` holds the four runs to the release bars. `build/`
 may be a link to a cache folder. Each stage is redone only when the
 content of its inputs changes, so a fresh checkout rebuilds nothing that
 the cache already holds.
