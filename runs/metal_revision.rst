@@ -118,3 +118,13 @@ which neither synthesis describes. Without hints the check proved it equal
 to the revised RTL in 17 s, and ``make metal-equivalence`` runs it so. The
 port comparison with the grade's RTL was equal in the nine runs without
 upsets, with read data free only in reads of ``ID`` and ``ERR_STICKY``.
+
+On the same build, at commit ``218af44``, ``signoff run --release`` with
+the lock compared passed for ``signoff/amo_fast.toml`` and
+``signoff/amo_fast_metal.toml``::
+
+    SIGNOFF PASS amo_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS amo_fast_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The clean-checkout ``make signoff`` of the four databases, and the release
+runs of the frozen and ECO databases, were not run for release 1.3.

@@ -48,8 +48,10 @@ ECO databases rebuilt after this release's flow changes gave final DEFs
 equal, byte for byte, to those of run C1, and rtl/, the frozen constraints
 and the ECO's patches did not change. The clean-checkout
 `make signoff SIGNOFF_FLAGS=--record` of the four databases and
-`signoff run --release` have not been run for release 1.3, so the release
-is not made; they are the next step. Release 1.2's grade stays buildable
+`signoff run --release` of all four have not been run for release 1.3, so
+the release is not made; they are the next step. On the working build at
+commit `218af44`, `signoff run --release` with the lock compared passed
+for `amo_fast` and `amo_fast_metal`. Release 1.2's grade stays buildable
 from its commit, `6c2bc59`. No row stands in `tb/pending` or
 `signoff/pending`.
 
