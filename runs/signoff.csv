@@ -43,19 +43,19 @@ amo_fast,bench_read_merge_cycles,4
 amo_fast,bench_update_interval_cycles,2
 amo_fast,bench_workload_end_ns,4600.2
 amo_fast,bench_workload_start_ns,600.2
-amo_fast,cell_area_um2,6075.62
+amo_fast,cell_area_um2,6166.35
 amo_fast,core_area_um2,35251.5
 amo_fast,die_area_um2,36089.7
 amo_fast,excepted_endpoints,148
 amo_fast,exceptions,26
-amo_fast,hold_slack_ns,0.001529
+amo_fast,hold_slack_ns,0.0019
 amo_fast,max_delays_ns,16.5
 amo_fast,period_ns,1
-amo_fast,power_mw,60.379
-amo_fast,setup_slack_ns,0.046334
-amo_fast,synth_cells,31523
-amo_fast,timed_endpoints,38821
-amo_fast,wire_length_um,438032
+amo_fast,power_mw,60.677
+amo_fast,setup_slack_ns,0.035627
+amo_fast,synth_cells,31559
+amo_fast,timed_endpoints,38961
+amo_fast,wire_length_um,441906
 amo_fast_metal,bench_idle_end_ns,3322.2
 amo_fast_metal,bench_idle_start_ns,322.2
 amo_fast_metal,bench_read_merge_cycles,4
