@@ -18,7 +18,8 @@ named in the last column. Power is that of the sustained workload at the
 typical corner, from sign-off unless the record says otherwise. Runs F1 to
 F6 are of the 1.0 GHz grade and are timed against its 1.0 ns period, and
 run M1 is its metal revision. Runs C3, R3, C4 and R4 give the frozen, ECO
-and grade databases in that order, each at its own period.
+and grade databases in that order, and runs C5 and R5 those and the metal
+revision, each at its own period.
 
 .. list-table::
    :header-rows: 1
@@ -334,3 +335,23 @@ and grade databases in that order, each at its own period.
      - 0
      - 20,350
      - The metal-only revision on F6
+   * - C5
+     - clean checkout, four databases (PASS, PASS, PASS, PASS)
+     - +41.3, +31.8, +35.6, +35.0
+     - 0
+     - +1.0, +1.5, +1.9, +1.9
+     - 51.46, 51.50, 60.68, 60.68
+     - 0
+     - 0
+     - 20,025, 20,073, 20,350, 20,350
+     - Clean-checkout sign-off and release 1.3
+   * - R5
+     - release runs, four databases (PASS, PASS, PASS, PASS)
+     - +41.3, +31.8, +35.6, +35.0
+     - 0
+     - +1.0, +1.5, +1.9, +1.9
+     - 51.46, 51.50, 60.68, 60.68
+     - 0
+     - 0
+     - 20,025, 20,073, 20,350, 20,350
+     - Clean-checkout sign-off and release 1.3

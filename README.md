@@ -22,7 +22,7 @@ makes it from the flow's own picture).
 
 ## Status
 
-**Release 1.3, not yet released.** The block is handed over as four
+**Release 1.3.** The block is handed over as four
 databases with one outline, pin map and power grid:
 
 - the frozen database (`make final`), the signed-off 850 MHz design of the
@@ -39,21 +39,17 @@ databases with one outline, pin map and power grid:
   only: no cell added, removed, resized or moved, and only the 48 changed
   nets with other wires (`metal/changes.txt`).
 
-In the working build, the grade gave **SIGNOFF PASS** in run F6 and the
-metal revision gave **SIGNOFF PASS** with `--record` in run M1, with every
-own check of both passing: idle ratio, SLVT share, skew, scan shift,
-four-state reset, floorplan and field, port comparison, other-way test,
-covering proof, equivalence and the revision's change list. The frozen and
-ECO databases rebuilt after this release's flow changes gave final DEFs
-equal, byte for byte, to those of run C1, and rtl/, the frozen constraints
-and the ECO's patches did not change. The clean-checkout
-`make signoff SIGNOFF_FLAGS=--record` of the four databases and
-`signoff run --release` of all four have not been run for release 1.3, so
-the release is not made; they are the next step. On the working build at
-commit `218af44`, `signoff run --release` with the lock compared passed
-for `amo_fast` and `amo_fast_metal`. Release 1.2's grade stays buildable
-from its commit, `6c2bc59`. No row stands in `tb/pending` or
-`signoff/pending`.
+All four give **SIGNOFF PASS** from one clean-checkout
+`make signoff SIGNOFF_FLAGS=--record` (run C5, commit `871d90c`, 45 of 45
+steps) and from `signoff run --release` with the lock compared (run R5,
+commit `b8ca85b`), with every own check of each passing: idle ratio, SLVT
+share, skew, scan shift, four-state reset, floorplan and field, port
+comparison, other-way test, covering proof, equivalence and the
+revision's change list ([run record](runs/metal_release.rst)). The frozen
+and ECO final DEFs are equal, byte for byte, to those of run C1, and
+rtl/, the frozen constraints and the ECO's patches did not change in
+release 1.3. Release 1.2's grade stays buildable from its commit,
+`6c2bc59`. No row stands in `tb/pending` or `signoff/pending`.
 
 Release 1.2 revised the 1.0 GHz grade for power: it clocks only the
 macros that a slot loads and enables each way's macros from that way's
@@ -96,9 +92,6 @@ field and what differs between the four databases are in
 - All macro figures, and so the grade's power against its goal, rest on
   the typical-only SRAM view and the fixed figure of the limits, and are
   estimates. The goal is met with 1.32 mW to spare (run F6).
-- Release 1.3 has not had its clean-checkout `make signoff` or its
-  release runs; the figures of the grade and the metal revision come from
-  runs F6 and M1 in the working build.
 - The spare field's clock costs about 0.30 mW in the workload and when
   idle, above the plan's estimate of 0.1 to 0.2 mW, and the idle ratio is
   7.65% against the planned 6.6% (limit 15%). Tied spare clocks would
@@ -125,16 +118,18 @@ field and what differs between the four databases are in
   other line is in use, and which neither coverage nor mutants count.
 - Sign-off's `rtl` check rests some compare points on random cycles rather
   than a proof: 744 of 27,475 of the frozen netlist, 714 of 27,667 of the
-  ECO's and 604 of 27,673 of the grade's (run F4). All of them are parity
+  ECO's, 735 of 27,709 of the grade's and 734 of 27,715 of the metal
+  revision's (run R5). All of them are parity
   trees of the SEC-DED and tag-parity logic, which synthesis shapes
   differently from the RTL; three synthesis and layout variants did not
   remove them (run Q1). The
-  project's equivalence check proves the three routed netlists equal to
+  project's equivalence check proves the four routed netlists equal to
   their RTL in full.
-- Hold slack at the fast corner is +1.0 ps (frozen), +1.5 ps (ECO) and
-  +1.5 ps (grade) over the SDC's hold uncertainty of 8 ps, since the repair
-  pads no endpoint beyond the measured difference between the flow and
-  sign-off (run H1).
+- Hold slack at the fast corner is +1.0 ps (frozen), +1.5 ps (ECO),
+  +1.9 ps (grade) and +1.9 ps (metal revision) over the SDC's hold
+  uncertainty of 8 ps (run R5), since the repair pads no endpoint beyond
+  the measured difference between the flow and sign-off (run H1; the
+  grade's routed margin is 4 ps, run F6).
 - The home line has no poison input. The coherence agent must keep a
   poisoned word out of its home copy, and a later home line returns that
   word without its poison bit, so its poison must reach the slice by
@@ -173,7 +168,7 @@ estimate, as are power and IR drop, which include the macros as their
 activity plus the fixed figure of the limits (1.2 mW each at 850 MHz,
 1.412 mW at 1.0 GHz).
 
-| Target | Limit | Frozen (C4) | ECO (C4) | 1.0 GHz grade (F6) | Metal revision (M1) |
+| Target | Limit | Frozen (R5) | ECO (R5) | 1.0 GHz grade (R5) | Metal revision (R5) |
 |---|---|---|---|---|---|
 | Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +41.3 ps at 1.176 ns | +31.8 ps at 1.176 ns | +35.6 ps at 1.0 ns | +35.0 ps at 1.0 ns |
 | Setup, shift, SS | slack >= 0 at 10 ns | +397.6 ps | +398.2 ps | +311.4 ps | +311.2 ps |
@@ -182,7 +177,7 @@ activity plus the fixed figure of the limits (1.2 mW each at 850 MHz,
 | Port registers from the mean clock arrival | 5% of the period | 11.5 ps (of 58.8) | 11.8 ps (of 58.8) | 11.2 ps (of 50.0) | 11.2 ps (of 50.0) |
 | Clock-pin slew at TT | at most 60 ps | 30.2 ps | 31.0 ps | 30.6 ps | 30.6 ps |
 | Static IR drop per rail | at most 3% | 0.62% | 0.62% | 0.71% | 0.71% |
-| Power of the workload | at most 62.0 mW for the grade, no limit at 850 MHz | 51.46 mW | 51.50 mW | 60.68 mW, against 60.38 mW for release 1.2's grade (C4) | 60.68 mW |
+| Power of the workload | at most 62.0 mW for the grade, no limit at 850 MHz | 51.46 mW | 51.50 mW | 60.68 mW, against 60.38 mW for release 1.2's grade (R4) | 60.68 mW |
 | Standard-cell idle power against the workload | at most 15% | 3.55% (own check) | 3.54% (own check) | 7.65% (own check) | 7.65% (own check) |
 | SLVT share of cells | at most 32% | 0.3% (own check) | 0.3% (own check) | 0.65% (own check) | 0.65% (own check) |
 | Update throughput | at most 2.0 cycles per update | 2.0 | 2.0 | 2.0 | 2.0 |
@@ -199,6 +194,12 @@ activity plus the fixed figure of the limits (1.2 mW each at 850 MHz,
 | ECO: cells added, removed, resized, moved | 510, 120, 20, 0 at most; 0, 0, 0, 0 for the metal revision | n/a | 409, 84, 0, 0 | n/a | 0, 0, 0, 0 |
 | ECO: nets rerouted | at most 1,500 (ECO) | n/a | 1,095 | n/a | 46 |
 | Base layers, placement and clock tree of the grade | equal | n/a | n/a | n/a | equal |
+
+Sign-off figures are those of run R5. Figures marked as own checks come
+from the runs that last measured them, C4 for the 850 MHz databases and
+F6 and M1 for the grade and the metal revision, whose final DEFs are the
+same, byte for byte, as those of run C5; C5 ran every own check again and
+all passed.
 
 The cell count per unit, against the plan, is in the Insolation-AMO
 Specification, section 10.3. The block is one flat level with no hardened
