@@ -130,7 +130,7 @@ views_in = $(addprefix $(1)/amo,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$
 spef_inputs  = $(FLOW) flow/spef.tcl
 modes_inputs = $(foreach mode,$(VIEW_MODES),constraints/amo_$(mode).sdc constraints/amo_fast_$(mode).sdc)
 
-views: views-frozen views-eco views-fast views-metal
+views: views-frozen views-eco views-fast views-metal views-compact
 
 # Functional constraints of the Liberty views, without set_driving_cell
 build/views/amo_views.sdc: $(STAMPS)/views.stamp
@@ -188,7 +188,7 @@ $(eval $(call view_set,eco,$(ECO_DB),$(ECO_VIEWS),amo_))
 $(eval $(call view_set,fast,build/fast/final,build/views/fast,amo_fast_))
 $(eval $(call view_set,metal,build/fast_metal/final,build/views/metal,amo_fast_))
 
-check-views: check-views-frozen check-views-eco check-views-fast check-views-metal
+check-views: check-views-frozen check-views-eco check-views-fast check-views-metal check-views-compact
 
 # Each bad case must be refused with its message, so this target fails if the check passes one.
 define refuse_views
@@ -313,7 +313,7 @@ eco-own-checks: eco
 eco-check-skew: eco
 	SKEW_STAGE=eco/repair $(PNR_SCRIPT) scripts/clock_skew.tcl 2>&1 | tee build/eco/repair/clock_skew.log
 
-# Both databases: sign-off, equivalence, views and the own checks, each of which
+# Every database: sign-off, equivalence, views and the own checks, each of which
 # must refuse its bad input
 signoff:
 	scripts/ci signoff-run own-checks check-skew check-skew-bad check-floorplan \
@@ -325,7 +325,10 @@ signoff:
 	    fast-port-compare fast-port-compare-bad fast-other-way fast-other-way-bad fast-enable-cover \
 	    fast-enable-cover-bad fast-equivalence-final check-views-fast \
 	    metal-signoff-run metal-own-checks metal-check-skew metal-equivalence metal-changes \
-	    metal-changes-bad metal-port-compare metal-port-compare-bad metal-bench-bad check-views-metal
+	    metal-changes-bad metal-port-compare metal-port-compare-bad metal-bench-bad check-views-metal \
+	    compact-signoff-run compact-own-checks compact-check-skew compact-same-rtl compact-check-floorplan \
+	    compact-check-floorplan-final compact-check-floorplan-bad compact-equivalence-final check-views-compact \
+	    compact-pin-map
 
 .PHONY: signoff signoff-run eco-signoff-run eco-own-checks eco-check-skew
 
@@ -339,3 +342,4 @@ include tb/tb.mk
 include eco/eco.mk
 include fast/fast.mk
 include metal/metal.mk
+include compact/compact.mk
