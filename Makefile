@@ -266,19 +266,25 @@ function-checks:
 	signoff run signoff/amo.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/function
 
-# Continuous integration: every step runs, and the summary line counts them
 # RTL checks of the ECO's patched copy, with its poisoned-word run
 eco-function-checks: eco-sources
 	signoff run signoff/amo_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/eco_function
 
+# Continuous integration: every step runs, and the summary line counts them.
+# The patched sources and the released floorplan, which later lanes read, are
+# built first. Then the released levels, the grade, and the metal revision
+# with the derivative run in three lanes side by side.
 ci:
-	scripts/ci function-checks eco-function-checks bench-four-lanes bench-fast-clock place equivalence early \
+	scripts/ci --first compact-sources --first floorplan \
+	    function-checks eco-function-checks bench-four-lanes bench-fast-clock place equivalence early \
 	    check-floorplan check-floorplan-bad check-views-bad \
-	    fast-function-checks fast-port-compare fast-port-compare-bad fast-other-way fast-other-way-bad \
+	    + fast-function-checks fast-port-compare fast-port-compare-bad fast-other-way fast-other-way-bad \
 	    fast-enable-cover fast-enable-cover-bad \
 	    fast-place fast-equivalence fast-early fast-check-floorplan fast-check-floorplan-bad \
-	    fast-check-floorplan-spares-bad metal-function-checks metal-bench-bad
+	    fast-check-floorplan-spares-bad \
+	    + metal-function-checks metal-bench-bad compact-same-rtl compact-function-checks compact-place \
+	    compact-equivalence compact-early compact-check-floorplan compact-check-floorplan-bad
 
 .PHONY: equivalence equivalence-final early function-checks eco-function-checks ci
 
