@@ -96,9 +96,10 @@ $(eval $(call view_set,compact,$(COMPACT)/final,build/views/compact,amo_))
 
 .PHONY: views-compact check-views-compact compact-pin-map
 
-# The chip team's pin map is committed, so that it can be read without a build.
+# The chip team's pin map is committed, so that it can be read without a
+# build. The integration notes include it as a section.
 compact-pin-map: $(COMPACT)/final/amo.odb
-	scripts/pin_map $(COMPACT)/final/amo.def --title "Pin map of the compact derivative" > doc/compact_pins.rst
+	scripts/pin_map $(COMPACT)/final/amo.def --title "13.3  Pin map" > doc/compact_pins.rst
 	head -12 doc/compact_pins.rst
 
 # ----------------------------------------------------------------------
