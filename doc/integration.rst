@@ -14,7 +14,8 @@ Insolation-AMO (top module ``amo``) is the update-only line cache and merge
 engine of one L2 slice, a flat ASAP7 block with 20 SRAM macros
 (``fakeram_256x64``), clocked by ``core_clk`` at 850 MHz and ``apb_pclk`` at
 200 MHz. It comes as four databases with one outline, pin map and power
-grid. The frozen database is the signed-off design, built by ``make final``
+grid, and as a compact derivative of a smaller outline for another chip
+(section 13). The frozen database is the signed-off design, built by ``make final``
 in ``build/final/``, with the poison outputs tied low. The ECO database is
 built from it by ``make eco`` in ``build/eco/final/`` and drives the poison
 outputs (section 10). The 1.0 GHz grade and its metal revision are
@@ -604,3 +605,119 @@ Scan chains                   section 7       section 7       section 12.4    se
 The metal revision changes no cell and no wire outside the nets of the
 change, which ``metal/changes.txt`` lists with the layers on which their
 wires differ.
+
+--------------------------
+13  Compact derivative
+--------------------------
+
+Release 1.4 adds a fifth database, the compact derivative ``amo_compact``,
+for a chip that gives the slice a smaller tile. It has the function of the
+metal revision at 850 MHz in an outline of 80% of the released one, with
+its own floorplan, pin map, power grid, clock tree and spare field. It
+does not drop into the place of the other four. It is built by
+``make compact-final`` in ``build/compact/final/``, signed off by
+``signoff/amo_compact.toml``, and its views are written by
+``make views-compact`` into ``build/views/compact/``. Its design is
+specified in the Insolation-AMO Specification, section 15. Figures in this
+section come from run K1.
+
+13.1  Outline and abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 208.818 x 138.240 um (28,867 um2) and the core 206.658 x
+136.080 um, inside the margin of 1.08 um. The LEF abstract
+(``build/views/compact/amo.lef``) is a block of that size with its origin
+at the lower left corner, the same pins as the other databases, and the
+layers of section 2.3 obstructed over the whole core. The macros stand as
+given below.
+
+=========  ==========================  ================================  ============
+Row        Macros, west to east        x of each pair's west edge (um)   y (um)
+=========  ==========================  ================================  ============
+North      way 0, D0 D1 D2 D3 C T      1.080, then every 41.331          86.40 to
+           D4 D5 D6 D7                                                   128.40
+South      way 1, in the same order    the same                          4.32 to
+                                                                         46.32
+=========  ==========================  ================================  ============
+
+Each pair is MY then R0 around a channel of 7.891 um. The bands between
+the rows and the edges are 8.76 um (north), 40.08 um (middle) and 3.24 um
+(south) high.
+
+13.2  Power hookup
+~~~~~~~~~~~~~~~~~~
+
+The grid has the straps, widths and pitches of section 3.1. M9 carries 19
+straps a rail, 10.8 um apart, from y 1.071 to 137.169, and the M8 straps
+follow the new macro rows. Sign-off feeds each rail from bump pads of
+about 16 um on a 50 um grid centred on the die, as in section 3.2. The pad
+centres are given below.
+
+=====  ===============================  =====================  ======
+Rail   Pad centres, x (um)              Pad centres, y (um)    Points
+=====  ===============================  =====================  ======
+VDD    16.9, 66.9, 116.9, 166.9         19.1, 69.1, 119.1      60
+VSS    41.9, 91.9, 141.9, 191.9         19.1, 69.1, 119.1      72
+=====  ===============================  =====================  ======
+
+With these, static IR drop was 0.83% per rail (5.8 mV), against 0.62% in
+the released design. The figure is an estimate, as in section 9.
+
+.. include:: compact_pins.rst
+
+13.4  Chains
+~~~~~~~~~~~~
+
+The chains are stitched by location as in section 7, with the 62 spare
+flops in the eight ``core_clk`` chains. The tester needs the lengths and
+polarities below, from the floorplan check and the scan shift check
+(``build/checks_compact/scan_shift/``). The pins are in section 13.3.
+
+=====  ========  ======  ========  ======================================
+Chain  Clock     Flops   Output    Pins on the east edge, y (um)
+=====  ========  ======  ========  ======================================
+0      core_clk  1,039   inverted  in 133.968, out 127.644
+1      core_clk  1,038   true      in 121.296, out 114.972
+2      core_clk  1,039   inverted  in 108.624, out 102.252
+3      core_clk  1,038   true      in 95.888, out 89.580
+4      core_clk  1,039   inverted  in 43.472, out 37.836
+5      core_clk  1,038   true      in 32.208, out 26.508
+6      core_clk  1,039   inverted  in 20.880, out 15.228
+7      core_clk  1,038   true      in 9.552, out 3.900
+8      apb_pclk  89      inverted  in 85.260, out 85.712
+=====  ========  ======  ========  ======================================
+
+13.5  Spare field
+~~~~~~~~~~~~~~~~~
+
+The field has 31 groups, named ``spare_00`` to ``spare_30`` from south to
+north and west to east, each with the cells of section 12.1, and the
+revision pairs of section 12.3 read 0x02. A metal change uses them as
+section 12.2 describes.
+
+13.6  The five databases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+What differs between the five databases is given below.
+
+==================  ============  ============  ============  ===========  ==================  ===========
+Database            Build         ``core_clk``  Outline (um)  ``ID``       ``ERR_STICKY``      Spare
+                                                                           bit 4               field
+==================  ============  ============  ============  ===========  ==================  ===========
+``amo``             ``make        1.176 ns      239.544 x     0x414D_4F01  reads 0             none
+                    final``                     150.660
+``amo-eco``         ``make eco``  1.176 ns      the same      0x414D_4F01  reads 0             none
+``amo_fast``        ``make        1.0 ns        the same      0x414D_4F01  reads 0             35 groups
+                    fast-final``
+``amo_fast_metal``  ``make        1.0 ns        the same      0x414D_4F02  dropped operand     the grade's
+                    metal``
+``amo_compact``     ``make        1.176 ns      208.818 x     0x414D_4F02  dropped operand     31 groups
+                    compact-                    138.240
+                    final``
+==================  ============  ============  ============  ===========  ==================  ===========
+
+The poison outputs are driven in all but the frozen database. The
+derivative's ports behave as those of the metal revision, cycle for cycle,
+at the 850 MHz period, and it takes the port budgets of section 6. Its
+pin names, sides, layers and order are those of the other four, and only
+the positions along each edge differ.

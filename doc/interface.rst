@@ -40,11 +40,15 @@ Grade           Sign-off level       ``core_clk``  Poisoned words
 850 MHz         ``amo``              1.176 ns      in the ECO database only
 1.0 GHz         ``amo_fast``         1.0 ns        yes
 1.0 GHz         ``amo_fast_metal``   1.0 ns        yes
+850 MHz         ``amo_compact``      1.176 ns      yes
 ==============  ===================  ============  ===========================
 
 ``amo_fast_metal`` is a metal-only revision of the 1.0 GHz grade. It adds
 bit 4 of ``ERR_STICKY`` (section 8.3) and reads revision 0x02 in ``ID``.
-Every other port and register behaves as in ``amo_fast``.
+Every other port and register behaves as in ``amo_fast``. ``amo_compact``
+is the compact derivative, a block of a smaller outline for another chip.
+Its registers and ports behave as those of ``amo_fast_metal``, cycle for
+cycle, at the 850 MHz period.
 
 ------------
 2  Ports
@@ -472,9 +476,20 @@ Address  Name            Access              Side   Reset        Content
 ``STATUS`` bit 0 is the core-active flag after its synchroniser. It is set
 when the tag initialisation ends and cleared by the core reset. The three
 counters saturate at 0xFFFF, and a write of any value clears them. Writes
-to ``ID`` and ``STATUS`` are ignored without an error. ``ID`` reads
-0x414D_4F01 in every database except ``amo_fast_metal``, which reads
-0x414D_4F02. The fields of ``ERR_STICKY`` and ``INJECT`` are given below.
+to ``ID`` and ``STATUS`` are ignored without an error. The value that
+``ID`` reads in each database is given below.
+
+===================  ===========  ====================================
+Database             ``ID``       Revision cells
+===================  ===========  ====================================
+``amo``              0x414D_4F01  none, a constant of the RTL
+``amo-eco``          0x414D_4F01  none, a constant of the RTL
+``amo_fast``         0x414D_4F01  eight tie pairs, revision 0x01
+``amo_fast_metal``   0x414D_4F02  the grade's pairs, two swapped in metal
+``amo_compact``      0x414D_4F02  eight tie pairs, revision 0x02
+===================  ===========  ====================================
+
+The fields of ``ERR_STICKY`` and ``INJECT`` are given below.
 
 ============  =====  ==========  ================================================
 Register      Bits   Field       Meaning
@@ -483,8 +498,8 @@ ERR_STICKY    0      corr        a single error was corrected
 ERR_STICKY    1      uncorr      a double error was found
 ERR_STICKY    2      parity      a tag parity error was found
 ERR_STICKY    4      dropped     an update's operand was dropped on a double
-                                 error (``amo_fast_metal`` only, reads 0 in
-                                 the other databases)
+                                 error (``amo_fast_metal`` and ``amo_compact``
+                                 only, reads 0 in the other databases)
 INJECT        0      data_arm    flip bits of the next data word written in
                                  column ``word``, reads 1 until used
 INJECT        1      double      0 flips bit 0, 1 flips bits 0 and 1
@@ -627,9 +642,9 @@ with a double error in the ECO database, poisons the word.
 8.3  Dropped operands
 ~~~~~~~~~~~~~~~~~~~~~
 
-In ``amo_fast_metal``, ``ERR_STICKY`` bit 4 tells software that an update
-was lost, which no port shows, apart from words that leave the block
-poisoned. An update that reads its stored word from the macro with a
+In ``amo_fast_metal`` and ``amo_compact``, ``ERR_STICKY`` bit 4 tells
+software that an update was lost, which no port shows, apart from words
+that leave the block poisoned. An update that reads its stored word from the macro with a
 double error drops its operand and sets bit 4 in the same core cycle in
 which it sets bit 1. An update that forwards its word counts nothing and
 sets neither bit. An eviction, an operator change, a read or a probe that

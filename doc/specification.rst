@@ -1719,3 +1719,200 @@ and the clock tree from the grade's final database, with goals of zero
 cells added, removed, resized and moved. A new path that missed timing
 would be repaired by another route or a spare buffer, never by a new cell
 or a resize, so the stage stops on it.
+
+----------------------
+15  Compact derivative
+----------------------
+
+15.1  Purpose and content
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released outline comes from the starting utilisation of 54%, and
+nearly half of its core holds no cells. Every one of the 96 instances pays
+for that area. The compact derivative (sign-off level ``amo_compact``) is
+the block for a chip that gives the slice a smaller tile: the function of
+the metal revision, laid out at 850 MHz in an outline of at most 80% of the
+released die. It is a new base with its own floorplan, pin map, power
+grid, clock tree, spare field and sign-off level. The four released
+databases are not changed by it. What differs from them is listed below.
+
+=======================  ==========================================================
+Item                     Compact derivative
+=======================  ==========================================================
+RTL                      the metal revision's copy (``build/fast_metal/rtl``) as
+                         ordinary logic, ``ID`` 0x414D_4F02 from the revision cells
+``core_clk`` period      1.176 ns
+Constraints              ``amo_func.sdc``, ``amo_shift.sdc``, as released at 850 MHz
+Synthesis                operators built for 1.176 ns, without ``SYNTH_LIKE``
+Layout settings          ``flow/settings.tcl`` with ``flow/compact_settings.tcl``
+Outline                  ``flow/compact_outline.tcl``
+Area goal                die of at most 28,872 um2, 80.0% of 36,089.7 um2
+Build folder             ``build/compact/``
+=======================  ==========================================================
+
+No RTL is written for the derivative. The grade's changes (per-way macro
+enables without parity, home-line registers and branch gates open while
+an entry waits, the probe slot on the ungated clock) keep every port's
+cycle behaviour (section 13), so at 850 MHz they cost no function and
+leave timing slack for the smaller outline. ``make compact-same-rtl``
+shows that the derivative's ``rtl/`` and ``tb/`` equal the metal
+revision's. The ports, their names, sides, layers and order, the port
+budgets of section 9, the clocks, modes, uncertainties and derates, the
+scan structure and the limits of ``amo.limits.toml`` apply unchanged.
+Synthesis at 1.176 ns gave 31,029 cells and 4,806 um2 (run K1), against
+31,454 cells and 4,839 um2 of the metal revision's RTL at 1.0 ns and
+30,826 cells and 4,778 um2 of the frozen RTL.
+
+15.2  Outline
+~~~~~~~~~~~~~
+
+The outline is set by the area goal, not by a utilisation target. The
+released 54% cannot hold here, because the macros alone fill half of the
+smaller core. The height binds the bands and the width only the channels,
+so the die takes the lowest aspect that the derivative allows, 1.5:1,
+which gives the middle band the most height. The core is rounded down to
+whole sites and to pairs of rows, and the die adds the margin of 1.08 um
+on every side, as released. The starting utilisation that follows, about
+67.5%, replaces the released 54% for this level, and the floorplan check
+holds it to 68 +- 1%.
+
+======================================  ======================  ==========================================
+Quantity                                Value                   Derivation
+======================================  ======================  ==========================================
+Die area goal                           28,872 um2              80.0% of 239.544 x 150.660 um
+Die height at 1.5:1                     138.74 um               square root of 28,872 / 1.5
+Core height                             136.080 um              504 rows of 0.270 um, under 138.74 - 2.16
+Core width                              206.658 um              3,827 sites of 0.054 um, under
+                                                                28,872 / 138.24 - 2.16
+Die outline                             208.818 x 138.240 um    28,867.0 um2, 1.511:1
+Core area                               28,122 um2
+Macro area                              14,045 um2              20 x 16.72 um x 42.0 um
+Standard-cell area, synthesis           4,806 um2               31,029 cells (run K1)
+Taps and end caps                       127 um2                 728 taps and 3,632 end caps, placed
+Utilisation at the floorplan            67.5%                   measured with the placed taps
+Routed utilisation                      72.1%                   sign-off of run K1
+======================================  ======================  ==========================================
+
+15.3  Macro rows and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro order (D0 D1 D2 D3 C T D4 D5 D6 D7), the mirrored pairs facing a
+shared channel, way 0 in the north row and way 1 in the south row, and the
+line bits of word w over column w on M5 and M7 are those of section 5,
+because the data flow from the north pins through the macros and lanes to
+the south pins is the same. The five channels share the 39.458 um that the
+macro row leaves of the core width, 7.891 um each. With the keep-out of
+1.08 um on both sides, 5.73 um of each channel row is open to cells.
+
+A channel must carry the pin nets of its two facing macros, 139 signal
+pins each on M4, 0.288 um apart along 42 um, so 278 nets. Its vertical
+tracks are given below.
+
+=====  ===========  ======================
+Layer  Pitch (um)   Tracks in 7.891 um
+=====  ===========  ======================
+M3     0.036        219
+M5     0.048        164
+M7     0.064        123
+Total               506, 1.8 for each net
+=====  ===========  ======================
+
+The channel therefore does not bind, and the channels held 11.4% of
+their free area in cells and had no overflow after global routing (run
+K1).
+
+15.4  Bands
+~~~~~~~~~~~
+
+The height left for the bands is 136.08 - 2 x 42.0 = 52.08 um. In the
+released layout the south band held 57 um2 of cells in 1,795 um2, the
+north band 694 um2 in 2,977 um2 and the middle band 4,838 um2 in 10,540
+um2 (route stage of the frozen database). The middle band, not the
+channel, binds. So each band of the derivative is sized from the cells
+that it holds in the released layout, at a stated density. The south band keeps
+only what its port buffers and one row of spare groups need. The north
+band keeps the home and outbound registers of the word columns. The
+middle band takes the rest. Each macro row's bottom is rounded to the
+2.16 um grid of section 5, which sets the heights that result.
+
+========  ==========  ========  ============================  ===========  ===============  =======
+Band      Setting     Height    Released cells                Free area    Placed cells     Limit
+========  ==========  ========  ============================  ===========  ===============  =======
+North     8.64 um     8.76 um   694 um2, home and outbound    1,810 um2    51.9%            65%
+                                registers
+Middle    the rest    40.08 um  4,838 um2, decoders, lanes,   8,283 um2    54.8%            65%
+                                snapshots, tag lookup, race
+                                controller, APB block
+South     2.16 um     3.24 um   57 um2, port buffers          670 um2      27.0%            40%
+Channels  7.891 um    42.0 um   472 um2, macro-input hold     3,314 um2    10.2%            25%
+                                cells, pair registers
+========  ==========  ========  ============================  ===========  ===============  =======
+
+Free area is the band's height over the core width, less the macros in
+the channels. The placed figures are those of the detailed placement of
+run K1. The limits keep each band at or under about 65%, the density at
+which the released middle band's logic still routed on M2 to M7 without
+overflow, and the floorplan check fails a placement that exceeds any of
+them. The check was seen to fail on a copy of the placement whose north
+band takes 6,000 cells of the middle band (88.9%). A trial with the
+released band heights (run K2) pushed cells into the channels, 23.5% of
+their area, and overflowed once in the centre channel after global
+routing, so the bands above stand.
+
+15.5  Pins
+~~~~~~~~~~
+
+Every port keeps its side, layer and order. The word columns narrow with
+the die to 20.67 um, so a north column's 129 pins stand 0.160 um apart and
+0.320 um apart on each layer, and a south column's 65 pins 0.318 um and
+0.636 um. The control pins keep the 0.192 um pitch around the centre of
+the check and tag pair, and the east edge spreads its 103 pins beside the
+middle band and the macro rows as released. The full pin map is in the
+integration notes.
+
+15.6  Grid, clock, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid keeps the straps, pitches and layers of section 6, and the
+M8 straps follow the new macro rows. The clock structure is that of
+section 7, with the root at the centre of the south edge. Scan keeps eight
+``core_clk`` chains stitched by location and the APB chain (section 8).
+The spare field is that of section 14.2 on the derivative's regions, given
+below, and its flops are in the chains. The revision cells stand beside
+the APB response register.
+
+===========  ===================  ======  ==========================
+Region       Size (um)            Tiles   Groups
+===========  ===================  ======  ==========================
+South band   206.7 x 2.2          4 x 1   4
+Middle band  206.7 x 37.9         12 x 1  12
+North band   206.7 x 7.7          5 x 1   5
+Channels     5.7 x 42.0, ten      1 x 1   10
+Field                                     31 groups, 403 cells
+===========  ===================  ======  ==========================
+
+15.7  Budgets
+~~~~~~~~~~~~~
+
+The derivative is held to the limits of ``amo_compact.limits.toml``, which
+are the 850 MHz limits with the area goal. Its figures are those of the
+sign-off run that the run table names. Workload power has no limit at 850
+MHz and is reported beside the ECO database's, and static IR drop beside
+the released design's. All power and IR figures rest on the typical-only
+SRAM view and are estimates.
+
+==============================  ========================  ==========================
+Budget                          Limit                     Basis
+==============================  ========================  ==========================
+Die area                        at most 28,872 um2        area goal
+Setup, hold, slew, port         as ``amo``                ``amo.limits.toml``
+registers, clock skew
+Static IR drop                  3% per rail               released 0.62%
+Idle against workload power     15%                       own check
+SLVT share                      32%                       own check
+Update interval                 2.0 cycles                testbench
+Read-merge latency              8 cycles                  testbench
+Workload power                  none                      ECO database 51.50 mW (R5)
+Synthesized cells               within a few percent of   31,454 at 1.0 ns
+                                the metal revision
+==============================  ========================  ==========================
