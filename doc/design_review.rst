@@ -24,7 +24,9 @@ exact macro reads, and P5 to P8 from a second check of that plan, with its
 enable equations, before its RTL was written. V1 to V6 came from the same
 check of the plan of the spare-cell field and the metal revision
 (Insolation-AMO Specification, section 14), and V7 to V13 from a second,
-separate check of that plan before its RTL patch was written. A finding is serious
+separate check of that plan before its RTL patch was written. D1 to D4
+came from the same check of the plan of the compact derivative
+(Insolation-AMO Specification, section 15). A finding is serious
 when it gives wrong data, a hang or a missed limit, and minor otherwise.
 Each fix is now part of the Insolation-AMO Specification or the
 Insolation-AMO Interface. The status column gives the test or run that closed each row, or why it
@@ -710,3 +712,50 @@ The findings are listed below.
      - sign-off's ``frozen`` check on the metal revision
      - closed: no cell added (run M1); the kit has no antenna rules, so
        sign-off's antenna check does not apply
+   * - D1
+     - The middle band was counted at 48% dense, the average over all free
+       area with the channels, which hold little logic. It holds most of
+       the routed cells, and with the north and south bands kept at their
+       released heights it is 28.1 um high at 1.6:1, about 57% dense against
+       32% released.
+     - serious
+     - The outline takes 1.5:1. Each band is sized from the cells that it
+       holds in the released layout to a density that the specification
+       states, and the floorplan check holds every band to its limit.
+       The release counts about 4,800 um2 in the middle band, not 3,400, so
+       the south and north bands shrink to 3.24 and 8.76 um and the middle
+       band keeps 40.08 um.
+     - floorplan check's band item and its refusal of an overfilled north
+       band, the global route's overflow by band
+     - closed: bands at 51.9%, 54.8%, 27.0% and 10.2% and no overflow (run
+       K1); released band heights overflowed once in a channel (run K2)
+   * - D2
+     - The released starting utilisation of 54% leaves about 1,100 um2 for
+       about 5,000 um2 of cells in the goal's outline, so the released
+       floorplan check would fail the first landing.
+     - serious
+     - The outline is set by the area goal. Its starting utilisation of
+       67.5% is stated in the specification and held by the derivative's
+       floorplan check at 68 +- 1%, in place of 54%. The area goal is not
+       relaxed.
+     - the derivative's floorplan check in CI, with its area goal and
+       aspect items
+     - closed: 67.48% and 28,867 um2 at 1.511:1 (run K1)
+   * - D3
+     - A flow to detailed placement was added to CI with no measured time,
+       while CI took about 16 minutes.
+     - medium
+     - The derivative's flow in CI stops at detailed placement, which CI's
+       equivalence and early sign-off need, and CI runs in three lanes side
+       by side. Its time is measured before and after.
+     - the CI runs in the run table
+     - closed: 16 min 18 s in one lane before (run CI1), 7 min 17 s with
+       the derivative, 34 steps in three lanes (run CI2)
+   * - D4
+     - The channel's pin count was taken as about 274 nets.
+     - minor
+     - The abstract has 139 signal pins a macro, so 278 a channel, which the
+       derivation uses.
+     - specification, section 15.3
+     - closed: 278 nets against 506 vertical tracks, no channel overflow
+       (run K1)

@@ -19,7 +19,11 @@ typical corner, from sign-off unless the record says otherwise. Runs F1 to
 F6 are of the 1.0 GHz grade and are timed against its 1.0 ns period, and
 run M1 is its metal revision. Runs C3, R3, C4 and R4 give the frozen, ECO
 and grade databases in that order, and runs C5 and R5 those and the metal
-revision, each at its own period.
+revision, each at its own period. Runs K1 and K2 are of the compact
+derivative at 1.176 ns, and runs C6 and R6 give the five databases.
+Runs CI1 and CI2 are continuous-integration runs from a fresh clone,
+before and after the derivative joined them, and give the time of the
+whole run as their stage.
 
 .. list-table::
    :header-rows: 1
@@ -355,3 +359,43 @@ revision, each at its own period.
      - 0
      - 20,025, 20,073, 20,350, 20,350
      - Clean-checkout sign-off and release 1.3
+   * - K1
+     - routed, sign-off without ``--record`` (all but record pass)
+     - +58.0
+     - 0
+     - +2.4
+     - 52.10
+     - 0
+     - 0
+     - 20,277
+     - Floorplan and closure of the derivative
+   * - K2
+     - routed, released band heights
+     - +36.5 (flow)
+     - 0
+     - 0.0 (flow)
+     - not run
+     - 1
+     - 0
+     - 20,338
+     - Floorplan and closure of the derivative
+   * - CI1
+     - CI of release 1.3, 25 of 25 steps in one lane, 16 min 18 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Clean-checkout sign-off and release 1.3
+   * - CI2
+     - CI with the derivative, 34 of 34 steps in three lanes, 7 min 17 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.4 with the compact derivative

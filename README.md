@@ -10,7 +10,8 @@ stored word read with an uncorrectable error is poisoned on the outgoing
 line instead of merged. It is one flat ASAP7 block, at 850 MHz and, in a
 second speed grade that replaces it in place, at 1.0 GHz. The 1.0 GHz grade
 carries a field of spare cells and revision cells in its base layers, and a
-metal-only revision of it adds an error bit.
+metal-only revision of it adds an error bit. A compact derivative has the
+metal revision's function at 850 MHz in 80% of the area.
 
 ![Routed layout of the 1.0 GHz grade, run F6](doc/images/amo_routed.png)
 
@@ -119,15 +120,17 @@ field and what differs between the four databases are in
 - Sign-off's `rtl` check rests some compare points on random cycles rather
   than a proof: 744 of 27,475 of the frozen netlist, 714 of 27,667 of the
   ECO's, 735 of 27,709 of the grade's and 734 of 27,715 of the metal
-  revision's (run R5). All of them are parity
+  revision's (run R5), and 755 of 27,714 of the compact derivative's (run
+  K1). All of them are parity
   trees of the SEC-DED and tag-parity logic, which synthesis shapes
   differently from the RTL; three synthesis and layout variants did not
   remove them (run Q1). The
-  project's equivalence check proves the four routed netlists equal to
+  project's equivalence check proves the five routed netlists equal to
   their RTL in full.
 - Hold slack at the fast corner is +1.0 ps (frozen), +1.5 ps (ECO),
   +1.9 ps (grade) and +1.9 ps (metal revision) over the SDC's hold
-  uncertainty of 8 ps (run R5), since the repair pads no endpoint beyond
+  uncertainty of 8 ps (run R5), and +2.4 ps for the compact derivative
+  (run K1), since the repair pads no endpoint beyond
   the measured difference between the flow and sign-off (run H1; the
   grade's routed margin is 4 ps, run F6).
 - The home line has no poison input. The coherence agent must keep a
@@ -158,6 +161,18 @@ field and what differs between the four databases are in
   so a rebuilt GDS equals an earlier one only apart from those stamps
   (`scripts/same_layout`).
 
+- The compact derivative's floorplan was chosen from two band
+  arrangements laid out (runs K1 and K2). Aspects above 1.5:1 were not
+  tried, since they shorten the bands that bind, and no outline smaller
+  than the goal was tried.
+- The derivative's pin positions are its own, so a chip that uses it
+  needs its pin map (Insolation-AMO Integration Notes, section 13.3).
+  Its coverage and mutants run in `make signoff`, not in CI, as for the
+  metal revision, whose RTL it shares.
+- The floorplan check's bad case for the derivative stacks 6,000 cells at
+  one point of the north band. The check counts area by band and does not
+  judge overlaps, which the placement's own legality check does.
+
 ## Targets and results
 
 Each figure below names the run that measured it. Runs are listed in
@@ -168,32 +183,33 @@ estimate, as are power and IR drop, which include the macros as their
 activity plus the fixed figure of the limits (1.2 mW each at 850 MHz,
 1.412 mW at 1.0 GHz).
 
-| Target | Limit | Frozen (R5) | ECO (R5) | 1.0 GHz grade (R5) | Metal revision (R5) |
-|---|---|---|---|---|---|
-| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +41.3 ps at 1.176 ns | +31.8 ps at 1.176 ns | +35.6 ps at 1.0 ns | +35.0 ps at 1.0 ns |
-| Setup, shift, SS | slack >= 0 at 10 ns | +397.6 ps | +398.2 ps | +311.4 ps | +311.2 ps |
-| Hold, func and shift, FF | slack >= 0 | +1.0 ps | +1.5 ps | +1.9 ps | +1.9 ps |
-| Clock skew over all sinks, macros included | at most 80 ps | 21.3 ps at SS, 14.6 ps at FF (own check) | 21.1 ps at SS, 14.2 ps at FF (own check) | 32.1 ps at SS, 20.2 ps at FF (own check) | 32.5 ps at SS, 20.2 ps at FF (own check) |
-| Port registers from the mean clock arrival | 5% of the period | 11.5 ps (of 58.8) | 11.8 ps (of 58.8) | 11.2 ps (of 50.0) | 11.2 ps (of 50.0) |
-| Clock-pin slew at TT | at most 60 ps | 30.2 ps | 31.0 ps | 30.6 ps | 30.6 ps |
-| Static IR drop per rail | at most 3% | 0.62% | 0.62% | 0.71% | 0.71% |
-| Power of the workload | at most 62.0 mW for the grade, no limit at 850 MHz | 51.46 mW | 51.50 mW | 60.68 mW, against 60.38 mW for release 1.2's grade (R4) | 60.68 mW |
-| Standard-cell idle power against the workload | at most 15% | 3.55% (own check) | 3.54% (own check) | 7.65% (own check) | 7.65% (own check) |
-| SLVT share of cells | at most 32% | 0.3% (own check) | 0.3% (own check) | 0.65% (own check) | 0.65% (own check) |
-| Update throughput | at most 2.0 cycles per update | 2.0 | 2.0 | 2.0 | 2.0 |
-| Read-merge latency without contention | at most 8 cycles | 4 | 4 | 4 | 4 |
-| Die area (frozen outline) | 36,089 to 36,090 um2 | 36,090 | 36,090 | 36,090 | 36,090 |
-| Ports, pins, pin order, outline as frozen | equal | n/a | equal | equal | equal |
-| Utilisation, cells and macros over the core | 54% at the floorplan (frozen) | 57.2% routed | 57.3% routed | 53.98% at the floorplan, 57.7% routed | 57.7% routed |
-| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass |
-| Cells | at most 100,000, the specification's ceiling | 30,824 synthesized, 36,857 placed | 31,084 synthesized, 37,182 placed | 31,559 synthesized, 38,784 placed | the grade's 38,784 |
-| Coverage, lines and branches | at least 90% | 99.3%, 99.2% | 99.3%, 99.2% | 99.3%, 99.2% | 99.3%, 99.2% |
-| Mutants caught, all and control | 85% and 70% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Macros that a slot loads, enabled and clocked | every one, for every tag content | n/a | n/a | proved (`make fast-enable-cover`) | RTL of the slots unchanged |
-| Spare field | 35 groups, every spare placed and in a chain (own check) | n/a | n/a | pass | 21 spares used |
-| ECO: cells added, removed, resized, moved | 510, 120, 20, 0 at most; 0, 0, 0, 0 for the metal revision | n/a | 409, 84, 0, 0 | n/a | 0, 0, 0, 0 |
-| ECO: nets rerouted | at most 1,500 (ECO) | n/a | 1,095 | n/a | 46 |
-| Base layers, placement and clock tree of the grade | equal | n/a | n/a | n/a | equal |
+| Target | Limit | Frozen (R5) | ECO (R5) | 1.0 GHz grade (R5) | Metal revision (R5) | Compact derivative (R6) |
+|---|---|---|---|---|---|---|
+| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +41.3 ps at 1.176 ns | +31.8 ps at 1.176 ns | +35.6 ps at 1.0 ns | +35.0 ps at 1.0 ns | +58.0 ps at 1.176 ns |
+| Setup, shift, SS | slack >= 0 at 10 ns | +397.6 ps | +398.2 ps | +311.4 ps | +311.2 ps | +376.8 ps |
+| Hold, func and shift, FF | slack >= 0 | +1.0 ps | +1.5 ps | +1.9 ps | +1.9 ps | +2.4 ps |
+| Clock skew over all sinks, macros included | at most 80 ps | 21.3 ps at SS, 14.6 ps at FF (own check) | 21.1 ps at SS, 14.2 ps at FF (own check) | 32.1 ps at SS, 20.2 ps at FF (own check) | 32.5 ps at SS, 20.2 ps at FF (own check) | 22.8 ps at SS, 18.1 ps at FF (own check) |
+| Port registers from the mean clock arrival | 5% of the period | 11.5 ps (of 58.8) | 11.8 ps (of 58.8) | 11.2 ps (of 50.0) | 11.2 ps (of 50.0) | 11.3 ps (of 58.8) |
+| Clock-pin slew at TT | at most 60 ps | 30.2 ps | 31.0 ps | 30.6 ps | 30.6 ps | 29.7 ps |
+| Static IR drop per rail | at most 3% | 0.62% | 0.62% | 0.71% | 0.71% | 0.83% |
+| Power of the workload | at most 62.0 mW for the grade, no limit at 850 MHz | 51.46 mW | 51.50 mW | 60.68 mW, against 60.38 mW for release 1.2's grade (R4) | 60.68 mW | 52.10 mW, against 51.50 mW of the ECO database |
+| Standard-cell idle power against the workload | at most 15% | 3.55% (own check) | 3.54% (own check) | 7.65% (own check) | 7.65% (own check) | 7.39% (own check) |
+| SLVT share of cells | at most 32% | 0.3% (own check) | 0.3% (own check) | 0.65% (own check) | 0.65% (own check) | 0.29% (own check) |
+| Update throughput | at most 2.0 cycles per update | 2.0 | 2.0 | 2.0 | 2.0 | 2.0 |
+| Read-merge latency without contention | at most 8 cycles | 4 | 4 | 4 | 4 | 4 |
+| Die area | 36,089 to 36,090 um2 (frozen outline); at most 28,872 um2 for the derivative | 36,090 | 36,090 | 36,090 | 36,090 | 28,867, 208.818 x 138.240 um |
+| Ports, pins, pin order, outline as frozen | equal | n/a | equal | equal | equal | names, sides, layers and order as frozen, own outline |
+| Utilisation, cells and macros over the core | 54% at the floorplan (frozen) | 57.2% routed | 57.3% routed | 53.98% at the floorplan, 57.7% routed | 57.7% routed | 67.48% at the floorplan (68 +- 1%), 72.1% routed |
+| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass |
+| Cells | at most 100,000, the specification's ceiling | 30,824 synthesized, 36,857 placed | 31,084 synthesized, 37,182 placed | 31,559 synthesized, 38,784 placed | the grade's 38,784 | 31,029 synthesized, 37,656 placed |
+| Coverage, lines and branches | at least 90% | 99.3%, 99.2% | 99.3%, 99.2% | 99.3%, 99.2% | 99.3%, 99.2% | 99.3%, 99.2% |
+| Mutants caught, all and control | 85% and 70% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Macros that a slot loads, enabled and clocked | every one, for every tag content | n/a | n/a | proved (`make fast-enable-cover`) | RTL of the slots unchanged | RTL of the slots unchanged |
+| Spare field | every spare placed and in a chain (own check) | n/a | n/a | 35 groups, pass | 21 spares used | 31 groups, pass |
+| ECO: cells added, removed, resized, moved | 510, 120, 20, 0 at most; 0, 0, 0, 0 for the metal revision | n/a | 409, 84, 0, 0 | n/a | 0, 0, 0, 0 | n/a |
+| ECO: nets rerouted | at most 1,500 (ECO) | n/a | 1,095 | n/a | 46 | n/a |
+| Base layers, placement and clock tree of the grade | equal | n/a | n/a | n/a | equal | n/a |
+| Placed density by band, north, middle, south, channels | 65%, 65%, 40%, 25% (own check) | n/a | n/a | n/a | n/a | 51.9%, 54.8%, 27.0%, 10.2% |
 
 Sign-off figures are those of run R5. Figures marked as own checks come
 from the runs that last measured them, C4 for the 850 MHz databases and
@@ -215,12 +231,13 @@ hierarchy that a partitioned design needs does not apply.
 | `eco/` | the late change as RTL and testbench patches, its make rules and the list of changed instances |
 | `fast/` | the 1.0 GHz grade's RTL patches and its make rules |
 | `metal/` | the metal revision's RTL and testbench patches, its make rules and the list of its changes |
-| `doc/` | specification, interface, design review and integration notes |
+| `compact/` | the compact derivative's make rules |
+| `doc/` | specification, interface, design review and integration notes, with the derivative's generated pin map |
 | `model/` | message and pipeline models of the protocol (`make model`) |
 | `constraints/` | SDC of the functional and scan-shift modes, for each grade |
-| `flow/` | layout scripts, one per stage and one per ECO step, with their settings, the grade's settings and the frozen outline |
+| `flow/` | layout scripts, one per stage and one per ECO step, with their settings, the grade's and the derivative's settings, the frozen outline and the derivative's |
 | `scripts/` | the project's own checks and small helpers of the build |
-| `signoff/` | sign-off configurations of the four databases and the specification's locked limits |
+| `signoff/` | sign-off configurations of the five databases and the specification's locked limits |
 | `runs/` | table of runs, their records and the recorded sign-off figures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `tests/cases/` | inputs that the project's own checks must refuse |
@@ -251,11 +268,15 @@ bench against three bad copies, every
 testbench run with four lanes and every run of both 850 MHz RTLs at a
 1.0 ns core period, the port comparison of the grade's RTL with the ECO's,
 the other-way test, the covering proof of the grade's macro enables, and
-for the frozen design and the grade the flow from synthesis to
-detailed placement, the equivalence of the placed netlist with its RTL,
-the early sign-off of the placed design and the floorplan check, with the
-grade's spare field. Each own check also runs on its bad input. It ends
-with a count of passed and failed steps (about 18 minutes).
+for the frozen design, the grade and the compact derivative the flow from
+synthesis to detailed placement, the equivalence of the placed netlist
+with its RTL, the early sign-off of the placed design and the floorplan
+check, with the spare fields and the derivative's band densities. The
+derivative's lock, design and testbench checks run too, and a check that
+its RTL and bench equal the metal revision's. Each own check also runs on
+its bad input. After the patched sources and the released floorplan, the
+steps run in three lanes side by side, and it ends with a count of passed
+and failed steps (about 7 minutes on 15 cores, run CI2).
 
 Other targets:
 
@@ -268,7 +289,10 @@ Other targets:
 | `make metal` | the metal revision on the grade's final database, into `build/fast_metal/` |
 | `make metal-changes` | writes `metal/changes.txt` from the grade's and the revision's final DEFs |
 | `make metal-signoff` | the revision's sign-off run, own checks, skew, equivalence, change list, port comparison with the grade's RTL and views |
-| `make views` | hand-off views of the four databases in `build/views/frozen/`, `build/views/eco/`, `build/views/fast/` and `build/views/metal/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
+| `make compact-place`, `make compact-final` | the compact derivative to detailed placement, and to its final database and GDS, in `build/compact/` |
+| `make compact-signoff` | the derivative's sign-off run, own checks, skew, floorplan checks, equivalence, views and pin map |
+| `make compact-pin-map` | writes the derivative's full pin map, `doc/compact_pins.rst`, from its final DEF |
+| `make views` | hand-off views of the five databases in `build/views/frozen/`, `build/views/eco/`, `build/views/fast/`, `build/views/metal/` and `build/views/compact/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode |
 | `make check-views` | holds each view to its database |
 | `make eco-changes` | writes `eco/changes.txt` from the two final DEFs |
 | `make bench-four-lanes` | every testbench run with `LANES = 4` |
@@ -279,11 +303,11 @@ Other targets:
 | `make fast-power-split` | the grade's power by macro, gate group and unit, and the macro clock edges per slot kind against the ECO's RTL at 1.0 ns (outside CI) |
 | `make fast-baseline` | the ECO's RTL at 1.0 ns to the clock tree, with the exact enable's paths timed (outside CI) |
 | `make fast-signoff` | the grade's sign-off run, own checks, skew, floorplan, port comparison, equivalence and views |
-| `make signoff` | the four databases, their sign-off runs, equivalence, views and every own check, each with its bad input (about 90 minutes) |
+| `make signoff` | the five databases, their sign-off runs, equivalence, views and every own check, each with its bad input (about 100 minutes) |
 | `make model` | the message and pipeline models (outside CI, about seven minutes) |
 
 `make signoff SIGNOFF_FLAGS=--record` also records the figures, and
-`SIGNOFF_FLAGS=--release` holds the four runs to the release bars. `build/`
+`SIGNOFF_FLAGS=--release` holds the five runs to the release bars. `build/`
 may be a link to a cache folder. Each stage is redone only when the
 content of its inputs changes, so a fresh checkout rebuilds nothing that
 the cache already holds.
