@@ -185,3 +185,9 @@ compact-signoff:
 	scripts/ci compact-signoff-run compact-own-checks compact-check-skew compact-same-rtl \
 	    compact-check-floorplan compact-check-floorplan-final compact-check-floorplan-bad \
 	    compact-equivalence-final check-views-compact compact-pin-map
+
+# Small picture of the derivative's routed layout, generated from the flow's picture
+.PHONY: compact-picture
+
+compact-picture: $(COMPACT)/final/amo.png
+	convert $(COMPACT)/final/amo.png -resize 640x -colors 64 -strip doc/images/amo_compact_routed.png
