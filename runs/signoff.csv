@@ -37,6 +37,25 @@ amo-eco,setup_slack_ns,0.031774
 amo-eco,synth_cells,31084
 amo-eco,timed_endpoints,38812
 amo-eco,wire_length_um,435526
+amo_compact,bench_idle_end_ns,3898.7
+amo_compact,bench_idle_start_ns,370.7
+amo_compact,bench_read_merge_cycles,4
+amo_compact,bench_update_interval_cycles,2
+amo_compact,bench_workload_end_ns,5401.7
+amo_compact,bench_workload_start_ns,697.7
+amo_compact,cell_area_um2,6105.71
+amo_compact,core_area_um2,28122
+amo_compact,die_area_um2,28867
+amo_compact,excepted_endpoints,148
+amo_compact,exceptions,26
+amo_compact,hold_slack_ns,0.002394
+amo_compact,max_delays_ns,16.764
+amo_compact,period_ns,1.176
+amo_compact,power_mw,52.0969
+amo_compact,setup_slack_ns,0.058039
+amo_compact,synth_cells,31029
+amo_compact,timed_endpoints,38953
+amo_compact,wire_length_um,429823
 amo_fast,bench_idle_end_ns,3322.2
 amo_fast,bench_idle_start_ns,322.2
 amo_fast,bench_read_merge_cycles,4
