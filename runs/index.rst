@@ -399,3 +399,23 @@ whole run as their stage.
      - n/a
      - n/a
      - Release 1.4 with the compact derivative
+   * - C6
+     - clean checkout, five databases (PASS, PASS, PASS, PASS, PASS)
+     - +41.3, +31.8, +35.6, +35.0, +58.0
+     - 0
+     - +1.0, +1.5, +1.9, +1.9, +2.4
+     - 51.46, 51.50, 60.68, 60.68, 52.10
+     - 0
+     - 0
+     - 20,025, 20,073, 20,350, 20,350, 20,277
+     - Release 1.4 with the compact derivative
+   * - R6
+     - release runs, five databases (PASS, PASS, PASS, PASS, PASS)
+     - +41.3, +31.8, +35.6, +35.0, +58.0
+     - 0
+     - +1.0, +1.5, +1.9, +1.9, +2.4
+     - 51.46, 51.50, 60.68, 60.68, 52.10
+     - 0
+     - 0
+     - 20,025, 20,073, 20,350, 20,350, 20,277
+     - Release 1.4 with the compact derivative

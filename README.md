@@ -23,8 +23,9 @@ makes it from the flow's own picture).
 
 ## Status
 
-**Release 1.3.** The block is handed over as four
-databases with one outline, pin map and power grid:
+**Release 1.4.** The block is handed over as four
+databases with one outline, pin map and power grid, and a compact
+derivative of its own outline:
 
 - the frozen database (`make final`), the signed-off 850 MHz design of the
   frozen RTL, with the poison outputs tied low;
@@ -38,19 +39,26 @@ databases with one outline, pin map and power grid:
   grade's final database with `ERR_STICKY` bit 4 (dropped operand) and
   revision 0x02 built from 21 spare cells, two tie swaps and new metal
   only: no cell added, removed, resized or moved, and only the 48 changed
-  nets with other wires (`metal/changes.txt`).
+  nets with other wires (`metal/changes.txt`);
+- the compact derivative (`make compact-final`, sign-off level
+  `amo_compact`), the metal revision's RTL as ordinary logic, synthesized
+  at 850 MHz and laid out in a die of 208.818 x 138.240 um (28,867 um2,
+  80.0% of the released 36,089.7 um2, under the goal of 28,872), with its
+  own floorplan, pin map, grid, clock tree and a field of 31 spare groups
+  (Insolation-AMO Specification, section 15).
 
-All four give **SIGNOFF PASS** from one clean-checkout
-`make signoff SIGNOFF_FLAGS=--record` (run C5, commit `871d90c`, 45 of 45
-steps) and from `signoff run --release` with the lock compared (run R5,
-commit `b8ca85b`), with every own check of each passing: idle ratio, SLVT
-share, skew, scan shift, four-state reset, floorplan and field, port
-comparison, other-way test, covering proof, equivalence and the
-revision's change list ([run record](runs/metal_release.rst)). The frozen
-and ECO final DEFs are equal, byte for byte, to those of run C1, and
-rtl/, the frozen constraints and the ECO's patches did not change in
-release 1.3. Release 1.2's grade stays buildable from its commit,
-`6c2bc59`. No row stands in `tb/pending` or `signoff/pending`.
+All five give **SIGNOFF PASS** from one clean-checkout
+`make signoff SIGNOFF_FLAGS=--record` (run C6, commit `dbbf0e1`, 55 of 55
+steps), with every own check of each passing, and from
+`signoff run --release` with the lock compared (run R6, commit `25b7578`)
+([run record](runs/compact_release.rst)). The four released databases'
+final DEFs are equal, byte for byte, to those of run C5, and rtl/, the
+released constraints, the patches in `eco/`, `fast/` and `metal/` and the
+released levels' flow settings did not change in release 1.4. The
+derivative's floorplan comes from runs K1 and K2
+([run record](runs/compact_floorplan.rst)). Earlier releases stay
+buildable from their commits, 1.2 from `6c2bc59` and 1.3 from `6a92caf`.
+No row stands in `tb/pending` or `signoff/pending`.
 
 Release 1.2 revised the 1.0 GHz grade for power: it clocks only the
 macros that a slot loads and enables each way's macros from that way's
@@ -65,12 +73,15 @@ RTL is frozen at commit `6bc1d29`, and `rtl/` has not changed since: the
 late change is a patch in `eco/`, the grade's changes patches in `fast/`
 and the metal revision's patches in `metal/`, that make applies to copies. The outline derived from the frozen
 synthesis at 54% utilisation near 1.6:1 is fixed in `flow/outline.tcl` and
-stands in the specification's limits of both grades:
+stands in the specification's limits of both grades. The derivative's
+outline is set by its area goal at 1.5:1 in `flow/compact_outline.tcl`:
 
 | Outline | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
 | Die | 239.544 | 150.660 | 36,089.7 |
 | Core | 237.384 | 148.500 | 35,251.5 |
+| Derivative's die | 208.818 | 138.240 | 28,867.0 |
+| Derivative's core | 206.658 | 136.080 | 28,122.0 |
 
 The grade's RTL differs from the ECO's in three places, each with its
 reason from run F1 (Insolation-AMO Specification, section 13.3), and in
@@ -211,11 +222,12 @@ activity plus the fixed figure of the limits (1.2 mW each at 850 MHz,
 | Base layers, placement and clock tree of the grade | equal | n/a | n/a | n/a | equal | n/a |
 | Placed density by band, north, middle, south, channels | 65%, 65%, 40%, 25% (own check) | n/a | n/a | n/a | n/a | 51.9%, 54.8%, 27.0%, 10.2% |
 
-Sign-off figures are those of run R5. Figures marked as own checks come
-from the runs that last measured them, C4 for the 850 MHz databases and
-F6 and M1 for the grade and the metal revision, whose final DEFs are the
-same, byte for byte, as those of run C5; C5 ran every own check again and
-all passed.
+Sign-off figures are those of run R5, and the derivative's of run R6.
+Figures marked as own checks come from the runs that last measured them,
+C4 for the 850 MHz databases, F6 and M1 for the grade and the metal
+revision, whose final DEFs are the same, byte for byte, as those of runs
+C5 and C6, and C6 for the derivative; C5 and C6 ran every own check again
+and all passed.
 
 The cell count per unit, against the plan, is in the Insolation-AMO
 Specification, section 10.3. The block is one flat level with no hardened
