@@ -2,9 +2,9 @@
 .. compact_release.rst  Clean-checkout sign-off and release runs, C6 and R6
 .. ----------------------------------------------------------------------
 
-=========================================================================
-Runs C6, R6 and CI2: release 1.4 with the compact derivative
-=========================================================================
+=================================================================
+Runs C6, R6, CI2 and CI3: release 1.4 with the compact derivative
+=================================================================
 
 1  Run C6
 =========
@@ -201,3 +201,10 @@ The longest lane is the grade's, at about 7 minutes. The commits after
 ``93a61e0`` change documents, the recorded figures, the pin map target's
 heading and a picture target, so CI was run again on the landing commit
 (run CI3, section 4).
+
+4  Continuous integration of the landing commit
+===============================================
+
+``.ci/run`` with an empty ``HOME``, in a fresh clone of commit
+``740b1fe`` with no ``build/`` folder, passed 34 of 34 steps in 7 minutes
+39 seconds (run CI3). The commit that records it changes documents only.
