@@ -123,7 +123,8 @@ COMPACT_BAD := $(COMPACT)/check_floorplan_bad
 compact-check-floorplan-bad: export GRADE_SETTINGS := $(COMPACT_SETTINGS)
 compact-check-floorplan-bad: $(COMPACT)/place/amo.odb
 	mkdir -p $(COMPACT_BAD)
-	scripts/crowd_band $(COMPACT)/place/amo.def $(COMPACT_BAD)/place.def --band north --cells 6000
+	scripts/crowd_band $(COMPACT)/place/amo.def $(COMPACT_BAD)/place.def --band north --cells 6000 \
+	    --lef $(PLATFORM)/lef/fakeram_256x64.lef
 	if scripts/check_floorplan $(COMPACT)/floorplan/amo.def $(COMPACT_BAD)/place.def \
 	    > $(COMPACT_BAD)/check.log 2>&1; then \
 	    cat $(COMPACT_BAD)/check.log; echo "check_floorplan passed an overfilled north band"; exit 1; \
