@@ -137,9 +137,9 @@ compact-check-floorplan-bad: $(COMPACT)/place/amo.odb
 
 .PHONY: compact-function-checks compact-equivalence compact-equivalence-final compact-early
 
-# Lock, design and testbench of the derivative's copy at 1.176 ns
+# Lock, design, testbench, coverage and mutants of the derivative's copy at 1.176 ns
 compact-function-checks: compact-sources
-	signoff run signoff/amo_compact.toml -j $(THREADS) --only lock,design,bench \
+	signoff run signoff/amo_compact.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/compact_function
 
 # Equivalence of the placed, scan-stitched netlist with the derivative's RTL

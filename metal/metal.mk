@@ -30,9 +30,9 @@ $(METAL)/design.json: $(STAMPS)/metal_sources.stamp $(FAST)/design.json
 # RTL checks
 # ----------------------------------------------------------------------
 
-# Lock, design and testbench of the revised RTL
+# Lock, design, testbench, coverage and mutants of the revised RTL
 metal-function-checks: metal-sources
-	signoff run signoff/amo_fast_metal.toml -j $(THREADS) --only lock,design,bench \
+	signoff run signoff/amo_fast_metal.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/metal_function
 
 # ----------------------------------------------------------------------

@@ -178,8 +178,6 @@ field and what differs between the four databases are in
   than the goal was tried.
 - The derivative's pin positions are its own, so a chip that uses it
   needs its pin map (Insolation-AMO Integration Notes, section 13.3).
-  Its coverage and mutants run in `make signoff`, not in CI, as for the
-  metal revision, whose RTL it shares.
 - The floorplan check's bad case for the derivative stacks 6,000 cells at
   one point of the north band. The check counts area by band and does not
   judge overlaps, which the placement's own legality check does.
@@ -274,8 +272,8 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off checks of lock, design, testbench, coverage and
-mutants for the frozen RTL, the ECO's patched copy and the grade's, those
-of lock, design and testbench for the metal revision's copy, the revision's
+mutants for the frozen RTL and for the patched copies of the ECO, the
+grade, the metal revision and the compact derivative, the revision's
 bench against three bad copies, every
 testbench run with four lanes and every run of both 850 MHz RTLs at a
 1.0 ns core period, the port comparison of the grade's RTL with the ECO's,
@@ -283,9 +281,9 @@ the other-way test, the covering proof of the grade's macro enables, and
 for the frozen design, the grade and the compact derivative the flow from
 synthesis to detailed placement, the equivalence of the placed netlist
 with its RTL, the early sign-off of the placed design and the floorplan
-check, with the spare fields and the derivative's band densities. The
-derivative's lock, design and testbench checks run too, and a check that
-its RTL and bench equal the metal revision's. Each own check also runs on
+check, with the spare fields and the derivative's band densities, and a
+check that the derivative's RTL and bench equal the metal revision's.
+Each own check also runs on
 its bad input. After the patched sources and the released floorplan, the
 steps run in three lanes side by side, and it ends with a count of passed
 and failed steps (about 7 minutes on 15 cores, run CI2).
