@@ -2,9 +2,9 @@
 .. compact_release.rst  Clean-checkout sign-off and release runs, C6 and R6
 .. ----------------------------------------------------------------------
 
-=================================================================
-Runs C6, R6, CI2 and CI3: release 1.4 with the compact derivative
-=================================================================
+======================================================================
+Runs C6, R6, CI2, CI3 and CI4: release 1.4 with the compact derivative
+======================================================================
 
 1  Run C6
 =========
@@ -208,3 +208,32 @@ heading and a picture target, so CI was run again on the landing commit
 ``.ci/run`` with an empty ``HOME``, in a fresh clone of commit
 ``740b1fe`` with no ``build/`` folder, passed 34 of 34 steps in 7 minutes
 39 seconds (run CI3). The commit that records it changes documents only.
+
+5  Coverage and mutants of every level in CI
+============================================
+
+Until run CI3, CI ran only the lock, design and testbench checks of the
+metal revision's and the derivative's copies, and their coverage and
+mutants ran in ``make signoff`` alone. Both copies now run coverage and
+mutants in CI too, as the frozen RTL and the copies of the ECO and the
+grade do. The floorplan check's bad case of the derivative also takes the
+macro's height from its LEF now, and moves the same 6,000 cells as before.
+
+``.ci/run`` with an empty ``HOME``, in a fresh clone of commit ``5225a97``
+with no ``build/`` folder, passed 34 of 34 steps in 9 minutes 3 seconds
+(run CI4). The third lane grew from about 4.5 to 8 minutes and ended::
+
+    lane 2
+    PASS metal-function-checks              139 s
+    PASS metal-bench-bad                     26 s
+    PASS compact-same-rtl                     0 s
+    PASS compact-function-checks            136 s
+    PASS compact-place                       38 s
+    PASS compact-equivalence                 11 s
+    PASS compact-early                      131 s
+    PASS compact-check-floorplan              3 s
+    PASS compact-check-floorplan-bad          4 s
+    34 passed, 0 failed in 543 s
+
+The three lanes took 449, 523 and 488 seconds after the first two steps.
+No database, limit or pending row changed.

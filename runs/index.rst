@@ -21,7 +21,7 @@ run M1 is its metal revision. Runs C3, R3, C4 and R4 give the frozen, ECO
 and grade databases in that order, and runs C5 and R5 those and the metal
 revision, each at its own period. Runs K1 and K2 are of the compact
 derivative at 1.176 ns, and runs C6 and R6 give the five databases.
-Runs CI1 to CI3 are continuous-integration runs from a fresh clone,
+Runs CI1 to CI4 are continuous-integration runs from a fresh clone,
 before and after the derivative joined them, and give the time of the
 whole run as their stage.
 
@@ -421,6 +421,16 @@ whole run as their stage.
      - Release 1.4 with the compact derivative
    * - CI3
      - CI of the landing commit, 34 of 34 steps in three lanes, 7 min 39 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.4 with the compact derivative
+   * - CI4
+     - CI with coverage and mutants of the metal revision and the derivative, 34 of 34 steps, 9 min 3 s
      - n/a
      - n/a
      - n/a

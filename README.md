@@ -286,7 +286,7 @@ check that the derivative's RTL and bench equal the metal revision's.
 Each own check also runs on
 its bad input. After the patched sources and the released floorplan, the
 steps run in three lanes side by side, and it ends with a count of passed
-and failed steps (about 7 minutes on 15 cores, run CI2).
+and failed steps (about 9 minutes on 15 cores, run CI4).
 
 Other targets:
 
