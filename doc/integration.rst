@@ -274,6 +274,12 @@ functional mode and +397.6 ps in the shift mode at SS, and a hold slack of
 launch clock at the top must therefore not lead the mean arrival in the
 block by more than the minimum delay from the launching register to the pin.
 
+The worst hold slack of each of the five databases is at most +2.4 ps
+over the hold uncertainty (runs R5 and R6), and these figures come from the
+block timed alone. A flat timing run at the top joins the chip's clock tree
+and parasitics to the block's and was not run here, so such a run may read
+internal hold misses of a few picoseconds that the views do not show.
+
 -----------
 7  Scan
 -----------
