@@ -28,7 +28,7 @@ LAYOUT_HOOKS := tools/clock_tree.tcl tools/hold_repair.tcl tools/eco_netlist.tcl
 
 # A stamp is rewritten only when the content of its inputs changes, so a fresh
 # checkout, whose files all look new, redoes nothing.
-synth_inputs     = $(sort $(filter-out $(LAYOUT_HOOKS) constraints/amo_fast_%,$(wildcard design.json rtl/*.sv rtl/*.svh constraints/*.sdc tools/*.tcl))) tools/tools.mk
+synth_inputs     = $(sort $(filter-out $(LAYOUT_HOOKS) constraints/amo_fast_% constraints/amo_half_%,$(wildcard design.json rtl/*.sv rtl/*.svh constraints/*.sdc tools/*.tcl))) tools/tools.mk
 outline_inputs   = scripts/outline flow/settings.tcl
 floorplan_inputs = $(FLOW) flow/floorplan.tcl $(OUTLINE)
 pdn_inputs       = $(FLOW) flow/pdn.tcl
@@ -130,7 +130,7 @@ views_in = $(addprefix $(1)/amo,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$
 spef_inputs  = $(FLOW) flow/spef.tcl
 modes_inputs = $(foreach mode,$(VIEW_MODES),constraints/amo_$(mode).sdc constraints/amo_fast_$(mode).sdc)
 
-views: views-frozen views-eco views-fast views-metal views-compact
+views: views-frozen views-eco views-fast views-metal views-compact views-half
 
 # Functional constraints of the Liberty views, without set_driving_cell
 build/views/amo_views.sdc: $(STAMPS)/views.stamp
@@ -188,7 +188,8 @@ $(eval $(call view_set,eco,$(ECO_DB),$(ECO_VIEWS),amo_))
 $(eval $(call view_set,fast,build/fast/final,build/views/fast,amo_fast_))
 $(eval $(call view_set,metal,build/fast_metal/final,build/views/metal,amo_fast_))
 
-check-views: check-views-frozen check-views-eco check-views-fast check-views-metal check-views-compact
+check-views: check-views-frozen check-views-eco check-views-fast check-views-metal check-views-compact \
+             check-views-half
 
 # Each bad case must be refused with its message, so this target fails if the check passes one.
 define refuse_views
@@ -273,10 +274,10 @@ eco-function-checks: eco-sources
 
 # Continuous integration: every step runs, and the summary line counts them.
 # The patched sources and the released floorplan, which later lanes read, are
-# built first. Then the released levels, the grade, and the metal revision
-# with the derivative run in three lanes side by side.
+# built first. Then the released levels, the grade, the metal revision with
+# the compact derivative, and the half derivative run in four lanes side by side.
 ci:
-	scripts/ci --first compact-sources --first floorplan \
+	scripts/ci --first compact-sources --first half-sources-256 --first floorplan \
 	    function-checks eco-function-checks bench-four-lanes bench-fast-clock place equivalence early \
 	    check-floorplan check-floorplan-bad check-views-bad \
 	    + fast-function-checks fast-port-compare fast-port-compare-bad fast-other-way fast-other-way-bad \
@@ -284,7 +285,9 @@ ci:
 	    fast-place fast-equivalence fast-early fast-check-floorplan fast-check-floorplan-bad \
 	    fast-check-floorplan-spares-bad \
 	    + metal-function-checks metal-bench-bad compact-same-rtl compact-function-checks compact-place \
-	    compact-equivalence compact-early compact-check-floorplan compact-check-floorplan-bad
+	    compact-equivalence compact-early compact-check-floorplan compact-check-floorplan-bad \
+	    + half-lint half-lint-bad half-function-checks half-same-256 half-bench-256 half-place \
+	    half-equivalence half-early half-check-floorplan half-check-floorplan-bad
 
 .PHONY: equivalence equivalence-final early function-checks eco-function-checks ci
 
@@ -334,7 +337,10 @@ signoff:
 	    metal-changes-bad metal-port-compare metal-port-compare-bad metal-bench-bad check-views-metal \
 	    compact-signoff-run compact-own-checks compact-check-skew compact-same-rtl compact-check-floorplan \
 	    compact-check-floorplan-final compact-check-floorplan-bad compact-equivalence-final check-views-compact \
-	    compact-pin-map
+	    compact-pin-map \
+	    half-signoff-run half-own-checks half-check-skew half-lint half-lint-bad half-same-256 half-bench-256 \
+	    half-check-floorplan half-check-floorplan-final half-check-floorplan-bad half-equivalence-final \
+	    check-views-half half-pin-map
 
 .PHONY: signoff signoff-run eco-signoff-run eco-own-checks eco-check-skew
 
@@ -349,3 +355,4 @@ include eco/eco.mk
 include fast/fast.mk
 include metal/metal.mk
 include compact/compact.mk
+include half/half.mk
