@@ -286,7 +286,7 @@ ci:
 	    fast-check-floorplan-spares-bad \
 	    + metal-function-checks metal-bench-bad compact-same-rtl compact-function-checks compact-place \
 	    compact-equivalence compact-early compact-check-floorplan compact-check-floorplan-bad \
-	    + half-lint half-lint-bad half-function-checks half-same-256 half-bench-256 half-place \
+	    + half-lint half-lint-bad half-function-checks half-same-256 half-bench-256 half-bench-bad half-place \
 	    half-equivalence half-early half-check-floorplan half-check-floorplan-bad
 
 .PHONY: equivalence equivalence-final early function-checks eco-function-checks ci
@@ -338,7 +338,7 @@ signoff:
 	    compact-signoff-run compact-own-checks compact-check-skew compact-same-rtl compact-check-floorplan \
 	    compact-check-floorplan-final compact-check-floorplan-bad compact-equivalence-final check-views-compact \
 	    compact-pin-map \
-	    half-signoff-run half-own-checks half-check-skew half-lint half-lint-bad half-same-256 half-bench-256 \
+	    half-signoff-run half-own-checks half-check-skew half-lint half-lint-bad half-same-256 half-bench-256 half-bench-bad \
 	    half-check-floorplan half-check-floorplan-final half-check-floorplan-bad half-equivalence-final \
 	    check-views-half half-pin-map
 

@@ -170,8 +170,9 @@ build/views/amo_half_views.sdc: $(STAMPS)/views.stamp $(HALF_SDC)
 
 $(eval $(call view_set,half,$(HALF)/final,build/views/half,amo_half_))
 
-# The view scripts read the derivative's macro
+# The view scripts and the views check read the derivative's macro
 build/views/half/%: export GRADE_SETTINGS := $(HALF_SETTINGS)
+check-views-half: export GRADE_SETTINGS := $(HALF_SETTINGS)
 
 .PHONY: views-half check-views-half half-pin-map half-picture
 
@@ -266,7 +267,7 @@ half-check-skew: half-final
 
 # The derivative's sign-off, equivalence, views and own checks
 half-signoff:
-	scripts/ci half-signoff-run half-own-checks half-check-skew half-lint half-lint-bad half-same-256 half-bench-256 \
+	scripts/ci half-signoff-run half-own-checks half-check-skew half-lint half-lint-bad half-same-256 half-bench-256 half-bench-bad \
 	    half-check-floorplan half-check-floorplan-final half-check-floorplan-bad \
 	    half-equivalence-final check-views-half half-pin-map
 
@@ -295,3 +296,38 @@ half-lint-bad: half-sources
 	fi; \
 	grep "amo_sram.sv.*WIDTH\|WIDTH.*amo_sram\|addr" $(HALF_LINT_BAD)/check.log | head -3; \
 	grep -q "^%Warning-WIDTH" $(HALF_LINT_BAD)/check.log
+
+# ----------------------------------------------------------------------
+# Bench of the derivative against bad copies
+# ----------------------------------------------------------------------
+
+.PHONY: half-bench-bad
+
+# Each copy of the tag unit must fail the bench's directed run with its own
+# message. Each case is a sed script in tests/cases/ on the tag unit, whose
+# first line gives the message expected.
+half-bench-bad: half-sources
+	rm -rf build/half_bench_bad
+	failed=; \
+	for case in tests/cases/half_bench_*.sed; do \
+	    name=$$(basename $$case .sed); folder=build/half_bench_bad/$$name; \
+	    expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	    mkdir -p $$folder; cp -r $(HALF)/rtl $(HALF)/tb $$folder/; \
+	    sed -i -f $$case $$folder/rtl/amo_tag.sv; \
+	    if cmp -s $(HALF)/rtl/amo_tag.sv $$folder/rtl/amo_tag.sv; then \
+	        echo "== $$name: the script changed nothing"; failed="$$failed $$name"; continue; \
+	    fi; \
+	    python3 -c 'import json, sys; design = json.loads(open(sys.argv[1]).read().replace(sys.argv[2], sys.argv[3])); \
+	        design["bench"]["plusargs"] = [run for run in design["bench"]["plusargs"] if "test=directed " in run]; \
+	        json.dump(design, open(sys.argv[4], "w"), indent=2)' \
+	        $(HALF)/design.json $(HALF)/ $$folder/ $$folder/design.json; \
+	    if scripts/bench_runs --design $$folder/design.json --out $$folder/runs --model $(HALF_MODEL) \
+	        > $$folder/run.log 2>&1; then \
+	        echo "== $$name: the bench passed a bad copy"; failed="$$failed $$name"; \
+	    elif grep -q "$$expect" $$folder/runs/*.log; then \
+	        echo "== $$name: refused"; grep -h -m 1 "$$expect" $$folder/runs/*.log | head -1; \
+	    else \
+	        cat $$folder/run.log; echo "== $$name: refused, but not with '$$expect'"; failed="$$failed $$name"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bad copies not refused as expected:$$failed"; exit 1; fi
