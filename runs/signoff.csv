@@ -94,3 +94,22 @@ amo_fast_metal,setup_slack_ns,0.034997
 amo_fast_metal,synth_cells,31454
 amo_fast_metal,timed_endpoints,38965
 amo_fast_metal,wire_length_um,442771
+amo_half,bench_idle_end_ns,3748.2
+amo_half,bench_idle_start_ns,220.2
+amo_half,bench_read_merge_cycles,4
+amo_half,bench_update_interval_cycles,2
+amo_half,bench_workload_end_ns,5251.1
+amo_half,bench_workload_start_ns,547.1
+amo_half,cell_area_um2,5938.13
+amo_half,core_area_um2,19864
+amo_half,die_area_um2,20522.6
+amo_half,excepted_endpoints,148
+amo_half,exceptions,26
+amo_half,hold_slack_ns,0.003128
+amo_half,max_delays_ns,16.764
+amo_half,period_ns,1.176
+amo_half,power_mw,54.7939
+amo_half,setup_slack_ns,0.063145
+amo_half,synth_cells,30540
+amo_half,timed_endpoints,38389
+amo_half,wire_length_um,357538
