@@ -26,7 +26,10 @@ check of the plan of the spare-cell field and the metal revision
 (Insolation-AMO Specification, section 14), and V7 to V13 from a second,
 separate check of that plan before its RTL patch was written. D1 to D4
 came from the same check of the plan of the compact derivative
-(Insolation-AMO Specification, section 15). A finding is serious
+(Insolation-AMO Specification, section 15), and H1 to H5 from the same
+check of the plan of the half derivative (section 16), hunting faults in
+operation, at resets, errors and mode changes, and against the budgets.
+A finding is serious
 when it gives wrong data, a hang or a missed limit, and minor otherwise.
 Each fix is now part of the Insolation-AMO Specification or the
 Insolation-AMO Interface. The status column gives the test or run that closed each row, or why it
@@ -759,3 +762,62 @@ The findings are listed below.
      - specification, section 15.3
      - closed: 278 nets against 506 vertical tracks, no channel overflow
        (run K1)
+   * - H1
+     - The plan claimed every limit of the released block, but its own
+       figures give a die of 208.8 x 97.4 um, 2.14:1. Inside 20,932 um2 a
+       1.7:1 die leaves a core about 186.5 um wide and five channels of
+       3.86 um (247 vertical tracks for 276 pin nets), 1.6:1 leaves 2.73
+       um, and four rows of five macros give about 0.8:1.
+     - serious
+     - The outline is the derivative's own, held to 2.0:1 to 2.3:1, and
+       the specification states the departure from requirement 6 with this
+       derivation. The area goal stands.
+     - floorplan check's area goal and die aspect items, global route
+       overflow in the channels
+     - closed: 20,522.6 um2 at 2.125:1, no channel overflow (run N1)
+   * - H2
+     - The bench's start-up checks fix 256 edges: the link rise must come
+       (test_mode ? 1 : 3) + 256 edges after the release, and the poison
+       run needs 256 checked reset cycles. With 128 sets the link rises at
+       edge 131 and every run fails at start-up.
+     - minor
+     - Both checks take the initialisation length from the bench's set
+       count, and the Interface gives it for each database.
+     - the twelve runs at 128 sets on the derivative and at 256 sets on the
+       metal revision's RTL
+     - closed: all twelve pass both ways (``make half-bench-256``, run N1's
+       sign-off)
+   * - H3
+     - A new revision value breaks the 256-set identity: the patched RTL
+       at 256 sets no longer equals the metal revision's, and one
+       ``ID_VALUE`` cannot pass both builds.
+     - minor
+     - The revision value is derived from the set count, 0x02 at 256 sets
+       and 0x12 at 128, and the bench's ``ID_VALUE`` follows its own set
+       count.
+     - ``make half-same-256``, the ID reads of both builds
+     - closed: the 256-set netlist is proved equal to both RTLs, and both
+       benches pass
+   * - H4
+     - The kit's Verilog of ``fakeram7_128x64`` is an empty black box, and
+       the project's model is 256 words deep and named in every sign-off
+       configuration, so sign-off can't elaborate the derivative.
+     - minor
+     - A 128-word model of the same behaviour, with the upset hook, in
+       ``half/``, named in the derivative's configuration and model list.
+     - sign-off's bench and gate simulation, the four-state reset, scan
+       shift and idle checks on the derivative
+     - closed: all pass (run N1)
+   * - H5
+     - The corrupting hazard gives no width warning: a tag slice left at
+       ``[41:8]`` beside a seven-bit set lets update B, equal to A but for
+       ``addr[13]``, hit on A and merge into A's line. Random traffic that
+       folds lines modulo 128 sets never sets ``addr[13]``.
+     - minor
+     - No width warning in the RTL (``make half-lint``), directed cases on
+       lines that differ only in ``addr[13]``, and random pools that vary
+       it.
+     - the derivative's bench and mutants, ``make half-bench-bad``, the
+       width lint and its bad case
+     - closed: the directed run fails on a copy with that slice, and the
+       lint refuses a wrapper with an eight-bit address (run N1)

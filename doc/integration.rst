@@ -14,8 +14,9 @@ Insolation-AMO (top module ``amo``) is the update-only line cache and merge
 engine of one L2 slice, a flat ASAP7 block with 20 SRAM macros
 (``fakeram_256x64``), clocked by ``core_clk`` at 850 MHz and ``apb_pclk`` at
 200 MHz. It comes as four databases with one outline, pin map and power
-grid, and as a compact derivative of a smaller outline for another chip
-(section 13). The frozen database is the signed-off design, built by ``make final``
+grid, and as two derivatives of smaller outlines for other chips: the
+compact derivative (section 13) and the half derivative with 128 sets in
+half-depth macros (section 14). The frozen database is the signed-off design, built by ``make final``
 in ``build/final/``, with the poison outputs tied low. The ECO database is
 built from it by ``make eco`` in ``build/eco/final/`` and drives the poison
 outputs (section 10). The 1.0 GHz grade and its metal revision are
@@ -701,29 +702,134 @@ north and west to east, each with the cells of section 12.1, and the
 revision pairs of section 12.3 read 0x02. A metal change uses them as
 section 12.2 describes.
 
-13.6  The five databases
-~~~~~~~~~~~~~~~~~~~~~~~~
+13.6  The databases
+~~~~~~~~~~~~~~~~~~~
 
-What differs between the five databases is given below.
+What differs between the databases is given in section 14.6.
 
-==================  ============  ============  ============  ===========  ==================  ===========
-Database            Build         ``core_clk``  Outline (um)  ``ID``       ``ERR_STICKY``      Spare
-                                                                           bit 4               field
-==================  ============  ============  ============  ===========  ==================  ===========
-``amo``             ``make        1.176 ns      239.544 x     0x414D_4F01  reads 0             none
-                    final``                     150.660
-``amo-eco``         ``make eco``  1.176 ns      the same      0x414D_4F01  reads 0             none
-``amo_fast``        ``make        1.0 ns        the same      0x414D_4F01  reads 0             35 groups
+--------------------------------
+14  Half-capacity derivative
+--------------------------------
+
+Release 1.5 adds a sixth database, the half derivative ``amo_half``, for a
+chip whose L2 slices hold half the lines. It has the metal revision's
+function at 850 MHz with 128 sets instead of 256, in twenty half-depth
+macros ``fakeram7_128x64``, and its own floorplan, pin map, power grid,
+clock tree and spare field. Its set and tag fields, the length of its tag
+initialisation and its ``ID`` are given in the Insolation-AMO Interface,
+section 3.1. It is built by ``make half-final`` in ``build/half/final/``,
+signed off by ``signoff/amo_half.toml``, and its views are written by
+``make views-half`` into ``build/views/half/``. Its design is specified in
+the Insolation-AMO Specification, section 16. Figures in this section come
+from run N1.
+
+14.1  Outline and abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 208.818 x 98.280 um (20,522.6 um2, 2.125:1) and the core
+206.658 x 96.120 um, inside the margin of 1.08 um. The outline is not near
+1.6:1: half-depth macros halve the height of the macro rows but not their
+width, and the chip gives the block a tile of this shape along the
+slice's south side (Insolation-AMO Specification, section 16.3). The LEF
+abstract (``build/views/half/amo.lef``) is a block of that size with its
+origin at the lower left corner, the same pins as the other databases, and
+the layers of section 2.3 obstructed over the whole core. The macros stand
+as given below.
+
+=========  ==========================  ================================  ============
+Row        Macros, west to east        x of each pair's west edge (um)   y (um)
+=========  ==========================  ================================  ============
+North      way 0, D0 D1 D2 D3 C T      1.080, then every 41.331          66.96 to
+           D4 D5 D6 D7                                                   88.56
+South      way 1, in the same order    the same                          4.32 to
+                                                                         25.92
+=========  ==========================  ================================  ============
+
+Each pair is MY then R0 around a channel of 7.891 um. The bands between
+the rows and the edges are 8.64 um (north), 41.04 um (middle) and 3.24 um
+(south) high.
+
+14.2  Power hookup
+~~~~~~~~~~~~~~~~~~
+
+The grid has the straps, widths and pitches of section 3.1. M9 carries 19
+straps a rail, 10.8 um apart, and the M8 straps follow the half-height
+macro rows. Sign-off feeds each rail from bump pads of about 16 um on a
+50 um grid centred on the die, as in section 3.2. The pad centres are
+given below.
+
+=====  ===============================  =====================  ======
+Rail   Pad centres, x (um)              Pad centres, y (um)    Points
+=====  ===============================  =====================  ======
+VDD    16.9, 66.9, 116.9, 166.9         24.1, 74.1             40
+VSS    41.9, 91.9, 141.9, 191.9         24.1, 74.1             48
+=====  ===============================  =====================  ======
+
+With these, static IR drop was 1.16% on VDD and 1.12% on VSS (8.1 mV),
+against 0.83% in the compact derivative. The half-depth macros carry the
+same 1.2 mW each on half the supply stripes. The figure is an estimate, as
+in section 9.
+
+.. include:: half_pins.rst
+
+14.4  Chains
+~~~~~~~~~~~~
+
+The chains are stitched by location as in section 7, with the 62 spare
+flops in the eight ``core_clk`` chains. The tester needs the lengths and
+polarities below, from the floorplan check and the scan shift check
+(``build/checks_half/scan_shift/``). The pins are in section 14.3.
+
+=====  ========  ======  ========  ======================================
+Chain  Clock     Flops   Output    Pins on the east edge, y (um)
+=====  ========  ======  ========  ======================================
+0      core_clk  1,022   true      in 95.312, out 91.548
+1      core_clk  1,022   true      in 87.760, out 83.964
+2      core_clk  1,022   true      in 80.208, out 76.428
+3      core_clk  1,022   true      in 72.656, out 68.844
+4      core_clk  1,022   true      in 24.400, out 21.276
+5      core_clk  1,022   true      in 18.128, out 15.036
+6      core_clk  1,022   true      in 11.920, out 8.844
+7      core_clk  1,022   true      in 5.712, out 2.652
+8      apb_pclk  89      inverted  in 65.772, out 66.256
+=====  ========  ======  ========  ======================================
+
+14.5  Spare field
+~~~~~~~~~~~~~~~~~
+
+The field has 31 groups, named ``spare_00`` to ``spare_30`` from south to
+north and west to east, each with the cells of section 12.1, and the
+revision pairs of section 12.3 read 0x12. A metal change uses them as
+section 12.2 describes.
+
+14.6  The six databases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+What differs between the six databases is given below.
+
+==================  ============  =====  ============  ============  ===========  ==================  ===========
+Database            Build         Sets   ``core_clk``  Outline (um)  ``ID``       ``ERR_STICKY``      Spare
+                                                                                  bit 4               field
+==================  ============  =====  ============  ============  ===========  ==================  ===========
+``amo``             ``make        256    1.176 ns      239.544 x     0x414D_4F01  reads 0             none
+                    final``                            150.660
+``amo-eco``         ``make eco``  256    1.176 ns      the same      0x414D_4F01  reads 0             none
+``amo_fast``        ``make        256    1.0 ns        the same      0x414D_4F01  reads 0             35 groups
                     fast-final``
-``amo_fast_metal``  ``make        1.0 ns        the same      0x414D_4F02  dropped operand     the grade's
+``amo_fast_metal``  ``make        256    1.0 ns        the same      0x414D_4F02  dropped operand     the grade's
                     metal``
-``amo_compact``     ``make        1.176 ns      208.818 x     0x414D_4F02  dropped operand     31 groups
-                    compact-                    138.240
+``amo_compact``     ``make        256    1.176 ns      208.818 x     0x414D_4F02  dropped operand     31 groups
+                    compact-                           138.240
                     final``
-==================  ============  ============  ============  ===========  ==================  ===========
+``amo_half``        ``make        128    1.176 ns      208.818 x     0x414D_4F12  dropped operand     31 groups
+                    half-final``                       98.280
+==================  ============  =====  ============  ============  ===========  ==================  ===========
 
-The poison outputs are driven in all but the frozen database. The
-derivative's ports behave as those of the metal revision, cycle for cycle,
-at the 850 MHz period, and it takes the port budgets of section 6. Its
-pin names, sides, layers and order are those of the other four, and only
-the positions along each edge differ.
+The poison outputs are driven in all but the frozen database. The two
+derivatives' ports behave as those of the metal revision, cycle for cycle,
+at the 850 MHz period, except that the half derivative holds 128 sets and
+ends its tag initialisation 128 edges after the core reset. Both take the
+port budgets of section 6. Their pin names, sides, layers and order are
+those of the other four, and only the positions along each edge differ.
+The half derivative's macros are ``fakeram7_128x64``, whose views the chip
+needs beside the block's own.

@@ -162,7 +162,8 @@ Port                Dir  Width  Meaning
 ~~~~~~~~~~~~~~~~~~~
 
 A line holds 64 bytes in eight 64-bit words. The fields of the byte address
-are given below.
+are given below for 256 sets. The half derivative has 128 sets, and its
+fields are given after this table.
 
 ==============  ==================  ==========================================
 Field           Bits                Use
@@ -178,6 +179,28 @@ Unused          ``addr[1:0]``       ignored
 
 Word w of a line occupies line bits 64w+63 to 64w, and poison bit w belongs
 to word w.
+
+The set count is the one difference of function between the databases.
+The table below gives, for each database, the set and tag fields, the
+length of the tag initialisation after a core reset (section 9.1) and the
+value that ``ID`` reads (section 7).
+
+===================  =====  ===============  ===============  ==============  ===========
+Database             Sets   Set index        Tag              Initialisation  ``ID``
+===================  =====  ===============  ===============  ==============  ===========
+``amo``              256    ``addr[13:6]``   ``addr[47:14]``  256 edges       0x414D_4F01
+``amo-eco``          256    ``addr[13:6]``   ``addr[47:14]``  256 edges       0x414D_4F01
+``amo_fast``         256    ``addr[13:6]``   ``addr[47:14]``  256 edges       0x414D_4F01
+``amo_fast_metal``   256    ``addr[13:6]``   ``addr[47:14]``  256 edges       0x414D_4F02
+``amo_compact``      256    ``addr[13:6]``   ``addr[47:14]``  256 edges       0x414D_4F02
+``amo_half``         128    ``addr[12:6]``   ``addr[47:13]``  128 edges       0x414D_4F12
+===================  =====  ===============  ===============  ==============  ===========
+
+In ``amo_half`` two lines that differ only in ``addr[13]`` fall in one set
+and differ in the lowest tag bit, so they compete for the set's two ways.
+Nothing else seen at the ports changes: the line address keeps 42 bits on
+the north ports, and every rule of sections 4 to 9 holds with 128 in place
+of 256 where the initialisation length appears.
 
 3.2  Operators
 ~~~~~~~~~~~~~~
@@ -299,7 +322,7 @@ Read-merge latency     at most 8 cycles (3 to 5 planned), from the edge
                        the edge at which ``south_rsp_valid`` is sampled
                        high, for a merge that meets no contention
 Initialisation         256 cycles of ``core_clk`` after the core domain
-                       leaves reset
+                       leaves reset, 128 in ``amo_half``
 Core register access   at most 16 cycles of ``apb_pclk`` while the core
                        is active (about six planned)
 =====================  ==================================================
@@ -487,7 +510,11 @@ Database             ``ID``       Revision cells
 ``amo_fast``         0x414D_4F01  eight tie pairs, revision 0x01
 ``amo_fast_metal``   0x414D_4F02  the grade's pairs, two swapped in metal
 ``amo_compact``      0x414D_4F02  eight tie pairs, revision 0x02
+``amo_half``         0x414D_4F12  eight tie pairs, revision 0x12
 ===================  ===========  ====================================
+
+Bits 7:4 of the revision count the halvings of the set count from 256,
+so software tells the half derivative from the 256-set databases.
 
 The fields of ``ERR_STICKY`` and ``INJECT`` are given below.
 
@@ -701,13 +728,15 @@ either edge L, because the synchroniser resolves it.
 A core reset discards all partial lines, snapshots, eviction entries, queued
 messages and credits, clears the error counters, ``ERR_STICKY`` and
 ``INJECT``, and clears the core-active flag. After it the block writes the
-tag macros invalid over 256 cycles and clears the not-recently-used bits.
+tag macros invalid over 256 cycles (128 in ``amo_half``) and clears the
+not-recently-used bits.
 The ready outputs are low from edge R, and ``south_link_up``,
 ``north_link_up``, ``south_rsp_valid`` and ``north_msg_valid`` from edge
 R+1, until the initialisation ends. A response or message sampled at R+1 is
 still valid. Credits and home lines sampled from edge R until the domain
 leaves reset are discarded. The initialisation takes the 256 edges after
-edge L, and the ready and link outputs rise together after edge L+256. A
+edge L, and the ready and link outputs rise together after edge L+256
+(128 edges and L+128 in ``amo_half``). A
 request or probe presented in the first cycle in which the ready outputs
 are high is accepted and handled normally.
 
@@ -743,7 +772,8 @@ low the block works normally in this state, which the tester uses for
 capture. Entry into reset
 is unchanged. A domain leaves reset at the first rising edge after the
 release instead of the third, so the core's ready and link outputs rise two
-cycles earlier, after the 256 edges of initialisation that follow edge L,
+cycles earlier, after the 256 edges (128 in ``amo_half``) of
+initialisation that follow edge L,
 and the read of ``ID`` described in section 9.2 has one wait state. A
 release at the same instant as a rising edge is a race in this state, and
 the tester keeps releases away from the edges. ``test_mode`` changes only

@@ -1916,3 +1916,262 @@ Workload power                  none                      ECO database 51.50 mW 
 Synthesized cells               within a few percent of   31,454 at 1.0 ns
                                 the metal revision
 ==============================  ========================  ==========================
+
+16  Half-capacity derivative
+----------------------------
+
+16.1  Purpose and content
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A smaller chip whose L2 slices hold half the lines needs the block with
+128 sets of two ways. The half derivative (sign-off level ``amo_half``)
+has the metal revision's function at 850 MHz with 128 sets, built on
+twenty half-depth macros ``fakeram7_128x64`` (128 words of 64 bits,
+16.72 x 21.6 um) in place of ``fakeram_256x64`` (16.72 x 42.0 um). It
+keeps every port, clock, mode and budget of the released block and the
+limits of ``amo.limits.toml``, and has its own outline, pin map, grid,
+clock tree, spare field and sign-off level. The five released databases
+are not changed by it. What differs from them is listed below.
+
+=======================  ==========================================================
+Item                     Half derivative
+=======================  ==========================================================
+RTL                      the metal revision's copy with ``half/sets.patch``,
+                         applied by make in ``build/half/rtl``
+Testbench                the metal revision's copy with ``half/sets_tb.patch``
+Macro model              ``half/fakeram7_128x64.v``, the project's model of
+                         section 11.9 at 128 words
+``core_clk`` period      1.176 ns
+Constraints              ``amo_half_func.sdc``, ``amo_half_shift.sdc``, the
+                         released ones with the derate of the new macro
+Layout settings          ``flow/settings.tcl`` with ``flow/half_settings.tcl``
+Outline                  ``flow/half_outline.tcl``
+Area goal                die of at most 20,932 um2, 58.0% of 36,089.7 um2
+Build folder             ``build/half/``
+=======================  ==========================================================
+
+16.2  Sets, tags and initialisation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the set count changes. A line still holds eight 64-bit words, and the
+line address on the north ports keeps 42 bits. The fields that follow the
+set count are given below.
+
+================================  ========================  ========================
+Field                             256 sets                  128 sets
+================================  ========================  ========================
+Set index                         ``addr[13:6]``            ``addr[12:6]``
+Tag                               ``addr[47:14]``, 34 bits  ``addr[47:13]``, 35 bits
+Not-recently-used bits            256                       128
+Tag initialisation after reset    256 edges                 128 edges
+Macro address                     8 bits                    7 bits
+``ID``                            0x414D_4F02               0x414D_4F12
+================================  ========================  ========================
+
+``half/sets.patch`` gives every set width and tag slice one source, the
+constant ``SETS`` of ``amo_pkg``, from which ``SET_BITS`` and
+``TAG_BITS`` follow. Its users are the tag unit's start set, slot set and
+slot tag, the initialisation counter and its end compare, the
+not-recently-used bits, the tag word's packing and compare, the eviction
+line rebuilt from tag and set, the race controller's held sets ``b_set``
+and ``w_set``, the macro addresses and the SRAM wrapper. The revision
+value of ``ID`` follows it too: bits 7:4 of the revision count the
+halvings of the set count from 256, so the derivative reads 0x12 and a
+256-set build reads the metal revision's 0x02. The wrapper's macro name is
+the one line that the constant cannot select, since a generate block would
+rename the macro instance that the bench's upsets address.
+
+The tag word keeps the released layout and puts the 35th tag bit into the
+first spare bit. Even parity covers tag, valid and operator, so it covers
+bit 40 in the derivative.
+
+=======  ============================  ============================
+Bits     256 sets                      128 sets
+=======  ============================  ============================
+33:0     tag bits 33:0                 tag bits 33:0
+34       valid                         valid
+38:35    operator                      operator
+39       parity                        parity
+40       zero                          tag bit 34
+63:41    zero                          zero
+=======  ============================  ============================
+
+With ``SETS`` at 256 the patched RTL acts as the metal revision's. This is
+shown by proof: ``make half-same-256`` synthesizes the patched RTL at 256
+sets and proves the netlist equal both to the metal revision's RTL and to
+the patched RTL, so the two RTLs are equal through it. The patched bench
+at 256 sets passes its twelve runs on the metal revision's RTL, at 1.0 ns
+and at 1.176 ns (``make half-bench-256``).
+
+The main hazard of the change gives no width warning: a tag slice left at
+``line[41:8]`` beside a seven-bit set lets a line that differs from a
+stored one only in ``addr[13]`` hit on it, and its update lands in the
+other line. The bench therefore adds directed cases on two lines that
+differ only in ``addr[13]`` (updates in turn, an update racing an
+eviction of the other line, a probe and a read of one line while the
+other is allocated in the same set, a third and a fourth line in the full
+set), the same cases on ``addr[47]``, the top tag bit that lies in bit 40
+of the tag word, and an upset of bit 40. The random pools of the
+workload, reads and probes runs add the ``addr[13]`` partner of their
+lines. ``make half-bench-bad`` shows that the directed run fails on a copy
+of the tag unit with that slice. ``make half-lint`` runs the simulator's
+lint over the RTL and fails on any width or range warning, and
+``make half-lint-bad`` shows it failing on a copy whose wrapper keeps an
+eight-bit address. The bench itself is not linted, because the locked
+bench has width warnings of its own.
+
+The message and pipeline models of section 12 do not change with the set
+count. The message model holds one line address and the pipeline model the
+tables of one set, at the smallest size at which requests collide, and the
+set count only decides which addresses share that set. Lines that share a
+set in the derivative but not in the released block meet in the pipeline
+model as any two lines of one set do.
+
+16.3  Outline
+~~~~~~~~~~~~~
+
+The data flow is unchanged, so the floorplan keeps the topology of
+section 5: the macro order D0 D1 D2 D3 C T D4 D5 D6 D7, mirrored pairs
+facing a shared channel, way 0 in the north row and way 1 in the south
+row, and the line bits of word w over column w on M5 and M7. The width is
+set by the ten macro columns and five channels, as in the compact
+derivative, and the height by two half-height macro rows and the three
+bands. The outline therefore comes out near 2.1:1.
+
+This departs from requirement 6, an outline near 1.6:1. Half-depth macros
+halve the height of the macro rows but not their width. Inside the area
+goal a die of 1.7:1 leaves a core about 186.5 um wide, so five channels of
+3.86 um with 247 vertical tracks on M3, M5 and M7 for the 276 pin nets of
+a pair, and a die of 1.6:1 leaves channels of 2.73 um. The released
+floorplan stops below its minimum channel of 7.5 um. A 1.6:1 outline with
+channels of 7.8 um needs about 27,500 um2, near the compact derivative's
+area, and four macro rows of five columns give about 0.8:1 with a north
+edge of about 107 um for over 1,000 pins. The derivative's outline is
+therefore held to 2.0:1 to 2.3:1, and the chip that takes it gives it a
+tile of that shape along the slice's south side. The area goal is met.
+
+======================================  ======================  ==========================================
+Quantity                                Value                   Derivation
+======================================  ======================  ==========================================
+Die area goal                           20,932 um2              58.0% of 239.544 x 150.660 um
+Core width                              206.658 um              3,827 sites, ten macros of 16.72 um and
+                                                                five channels, as in section 15.3
+Core height                             96.120 um               356 rows of 0.270 um: bands of 8.64,
+                                                                41.04 and 3.24 um and two rows of 21.6 um
+Die outline                             208.818 x 98.280 um     20,522.6 um2, 2.125:1, 56.9% of released
+Core area                               19,864 um2
+Macro area                              7,223 um2               20 x 16.72 um x 21.6 um
+Standard-cell area, synthesis           4,721 um2               30,540 cells (run N1)
+Taps and end caps                       84 um2                  2,864 cells, placed
+Utilisation at the floorplan            60.55%                  measured with the placed taps
+Routed utilisation                      66.3%                   sign-off of run N1
+======================================  ======================  ==========================================
+
+The floorplan check holds the die to the goal, its aspect to 2.0:1 to
+2.3:1 and the starting utilisation to 60.5 +- 1%, in place of the
+released 54%.
+
+16.4  Macro rows and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five channels share the 39.458 um that the macro row leaves of the
+core width, 7.891 um each, as in section 15.3. A half-depth macro has 138
+signal pins on M4, 0.144 um apart along 21.36 um, so a channel still
+carries 276 pin nets, over half the length. Its vertical tracks are those
+of section 15.3, 506 in all, 1.8 for each net. The channels' area for
+cells (macro-input hold cells and pair registers) halves to 1,705 um2. In
+run N1 they held 15.1% of it after the clock tree and had no overflow
+after global routing.
+
+16.5  Bands
+~~~~~~~~~~~
+
+Each band is sized from the cells that it holds, as in section 15.4. The
+south and north bands keep the compact derivative's settings, and the
+middle band takes the rest. Each macro row's bottom is rounded to the
+2.16 um grid of section 5, so the middle band's height moves in steps of
+2.16 um. The bands of run N1 are given below, with the placed densities
+that the floorplan check holds.
+
+========  ==========  ========  ====================================  ===========  ============  =======
+Band      Setting     Height    Cells                                 Free area    Placed cells  Limit
+========  ==========  ========  ====================================  ===========  ============  =======
+North     8.64 um     8.64 um   home and outbound registers           1,786 um2    48.3%         65%
+Middle    the rest    41.04 um  decoders, lanes, snapshots, tag       8,481 um2    53.6%         65%
+                                lookup, race controller, APB block
+South     2.16 um     3.24 um   port buffers of the south edge        670 um2      26.7%         40%
+Channels  7.891 um    21.6 um   macro-input hold cells, pair          1,705 um2    12.5%         25%
+                                registers
+========  ==========  ========  ====================================  ===========  ============  =======
+
+The floorplan check was seen to fail on a copy of the placement whose
+north band takes 6,000 cells of the middle band (86.3%). Two smaller
+outlines were laid out to find the margin. With a core of 94.50 um the
+middle band drops a grid step to 38.88 um and the die to 20,184 um2 (run
+N2). It routed with no overflow and closed timing, but its placement put
+a spare flop 8.9 um from its group's grid point, over the field's limit of
+6.0 um. With a core of 92.34 um the middle band is 36.72 um and the die
+19,733 um2 (run N3). The global route then overflowed once in the middle
+band, and the channels rose to 22.4% of their area. Run N1 keeps the most
+margin inside the goal and stands.
+
+16.6  Pins
+~~~~~~~~~~
+
+Every port keeps its side, layer and order. The north and south edges are
+as long as the compact derivative's, so the pitches of section 15.5
+repeat. The east edge is 98.28 um long. Its 87 APB, test and APB chain
+pins lie beside the middle band, from 26.2 to 66.7 um, about 0.47 um
+apart, and the eight ``core_clk`` chains' 16 pins beside the macro rows.
+The full pin map is in the integration notes.
+
+16.7  Grid, clock, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid keeps the straps, pitches and layers of section 6, and the
+M8 straps follow the half-height macro rows. A half-depth macro has 28
+supply stripes a rail on M4 against 56 in the full-depth one, so each
+macro's 1.2 mW reaches the grid through fewer connections. The clock
+structure is that of section 7, with the root at the centre of the south
+edge. Scan keeps eight ``core_clk`` chains stitched by location and the
+APB chain (section 8). The spare field is that of section 14.2 on the
+derivative's regions, given below, and its flops are in the chains. The
+revision cells stand beside the APB response register and read 0x12.
+
+===========  ===================  ======  ==========================
+Region       Size (um)            Tiles   Groups
+===========  ===================  ======  ==========================
+South band   206.7 x 2.2          4 x 1   4
+Middle band  206.7 x 38.9         6 x 2   12
+North band   206.7 x 7.6          5 x 1   5
+Channels     5.7 x 21.6, ten      1 x 1   10
+Field                                     31 groups, 403 cells
+===========  ===================  ======  ==========================
+
+16.8  Budgets
+~~~~~~~~~~~~~
+
+The derivative is held to the limits of ``amo_half.limits.toml``, which
+are the 850 MHz limits with 1.2 mW for each half-depth macro and the area
+goal. Its figures are those of the sign-off run that the run table names.
+Workload power has no limit and is reported beside the compact
+derivative's, and static IR drop beside it too. All power and IR figures
+rest on the typical-only SRAM view and are estimates.
+
+==============================  ========================  ==========================
+Budget                          Limit                     Basis
+==============================  ========================  ==========================
+Die area                        at most 20,932 um2        area goal
+Outline aspect                  2.0:1 to 2.3:1            section 16.3
+Setup, hold, slew, port         as ``amo``                ``amo.limits.toml``
+registers, clock skew
+Static IR drop                  3% per rail               compact derivative 0.83%
+Idle against workload power     15%                       own check
+SLVT share                      32%                       own check
+Update interval                 2.0 cycles                testbench
+Read-merge latency              8 cycles                  testbench
+Workload power                  none                      compact derivative 52.10
+                                                          mW (C6)
+Synthesized cells               under the compact         31,029 (K1)
+                                derivative's
+==============================  ========================  ==========================
