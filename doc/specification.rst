@@ -2013,8 +2013,9 @@ other is allocated in the same set, a third and a fourth line in the full
 set), the same cases on ``addr[47]``, the top tag bit that lies in bit 40
 of the tag word, and an upset of bit 40. The random pools of the
 workload, reads and probes runs add the ``addr[13]`` partner of their
-lines. ``make half-bench-bad`` shows that the directed run fails on a copy
-of the tag unit with that slice. ``make half-lint`` runs the simulator's
+lines. ``make half-bench-bad`` shows that the directed run fails on three
+copies of the tag unit: one with that slice, one whose exact compare leaves
+out tag bit 0, and one whose tag word drops the 35th tag bit. ``make half-lint`` runs the simulator's
 lint over the RTL and fails on any width or range warning, and
 ``make half-lint-bad`` shows it failing on a copy whose wrapper keeps an
 eight-bit address. The bench itself is not linted, because the locked
