@@ -21,9 +21,10 @@ run M1 is its metal revision. Runs C3, R3, C4 and R4 give the frozen, ECO
 and grade databases in that order, and runs C5 and R5 those and the metal
 revision, each at its own period. Runs K1 and K2 are of the compact
 derivative at 1.176 ns, and runs C6 and R6 give the five databases.
-Runs CI1 to CI4 are continuous-integration runs from a fresh clone,
-before and after the derivative joined them, and give the time of the
-whole run as their stage.
+Runs N1 to N3 are of the half derivative at 1.176 ns, and runs C7 and R7
+give the six databases. Runs CI1 to CI5 are continuous-integration runs
+from a fresh clone, before and after each derivative joined them, and give
+the time of the whole run as their stage.
 
 .. list-table::
    :header-rows: 1
@@ -439,3 +440,43 @@ whole run as their stage.
      - n/a
      - n/a
      - Release 1.4 with the compact derivative
+   * - N1
+     - routed, sign-off with ``--record`` (PASS)
+     - +63.1
+     - 0
+     - +3.1
+     - 54.79
+     - 0
+     - 0
+     - 13,245
+     - Floorplan and closure of the half derivative
+   * - N2
+     - routed, core 1.62 um lower
+     - +48.2 (flow)
+     - 0
+     - +4.2 (flow)
+     - not run
+     - 0
+     - 0
+     - 13,325
+     - Floorplan and closure of the half derivative
+   * - N3
+     - routed, core 3.78 um lower
+     - +45.9 (flow)
+     - 0
+     - +4.1 (flow)
+     - not run
+     - 1
+     - 0
+     - 13,248
+     - Floorplan and closure of the half derivative
+   * - CI5
+     - CI with the half derivative, 46 of 46 steps in four lanes, 7 min 46 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.5 with the half derivative
