@@ -180,7 +180,6 @@ Unused          ``addr[1:0]``       ignored
 Word w of a line occupies line bits 64w+63 to 64w, and poison bit w belongs
 to word w.
 
-The set count is the one difference of function between the databases.
 The table below gives, for each database, the set and tag fields, the
 length of the tag initialisation after a core reset (section 9.1) and the
 value that ``ID`` reads (section 7).

@@ -2014,12 +2014,12 @@ set), the same cases on ``addr[47]``, the top tag bit that lies in bit 40
 of the tag word, and an upset of bit 40. The random pools of the
 workload, reads and probes runs add the ``addr[13]`` partner of their
 lines. ``make half-bench-bad`` shows that the directed run fails on three
-copies of the tag unit: one with that slice, one whose exact compare leaves
-out tag bit 0, and one whose tag word drops the 35th tag bit. ``make half-lint`` runs the simulator's
-lint over the RTL and fails on any width or range warning, and
-``make half-lint-bad`` shows it failing on a copy whose wrapper keeps an
-eight-bit address. The bench itself is not linted, because the locked
-bench has width warnings of its own.
+copies of the tag unit: one with that slice, one whose exact compare
+leaves out tag bit 0, and one whose tag word drops the 35th tag bit.
+``make half-lint`` runs Verilator's lint over the RTL and fails on any
+width or range warning, and ``make half-lint-bad`` shows it failing on a
+copy whose wrapper keeps an eight-bit address. The bench itself is not
+linted, because the locked bench has width warnings of its own.
 
 The message and pipeline models of section 12 do not change with the set
 count. The message model holds one line address and the pipeline model the
@@ -2065,7 +2065,7 @@ Macro area                              7,223 um2               20 x 16.72 um x 
 Standard-cell area, synthesis           4,721 um2               30,540 cells (run N1)
 Taps and end caps                       84 um2                  2,864 cells, placed
 Utilisation at the floorplan            60.55%                  measured with the placed taps
-Routed utilisation                      66.3%                   sign-off of run N1
+Routed utilisation                      66.7%                   sign-off of run N1
 ======================================  ======================  ==========================================
 
 The floorplan check holds the die to the goal, its aspect to 2.0:1 to
