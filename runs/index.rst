@@ -480,3 +480,23 @@ the time of the whole run as their stage.
      - n/a
      - n/a
      - Release 1.5 with the half derivative
+   * - C7
+     - clean checkout, six databases (PASS, PASS, PASS, PASS, PASS, PASS)
+     - +41.3, +31.8, +35.6, +35.0, +58.0, +63.1
+     - 0
+     - +1.0, +1.5, +1.9, +1.9, +2.4, +3.1
+     - 51.46, 51.50, 60.68, 60.68, 52.10, 54.79
+     - 0
+     - 0
+     - 20,025, 20,073, 20,350, 20,350, 20,277, 13,245
+     - Release 1.5 with the half derivative
+   * - R7
+     - release runs, six databases (PASS, PASS, PASS, PASS, PASS, PASS)
+     - +41.3, +31.8, +35.6, +35.0, +58.0, +63.1
+     - 0
+     - +1.0, +1.5, +1.9, +1.9, +2.4, +3.1
+     - 51.46, 51.50, 60.68, 60.68, 52.10, 54.79
+     - 0
+     - 0
+     - 20,025, 20,073, 20,350, 20,350, 20,277, 13,245
+     - Release 1.5 with the half derivative
