@@ -27,7 +27,7 @@ Release  Runs        Commit        Content
 1.3      C5, R5      ``6a92caf``   the grade's spare field and revision cells, and the
                                    metal-only revision ``amo_fast_metal``
 1.4      C6, R6      ``0d76d5e``   the compact derivative ``amo_compact`` at 80% of the area
-1.5      C7, R7      see README    the half derivative ``amo_half``, 128 sets in half-depth
+1.5      C7, R7      ``31536d3``   the half derivative ``amo_half``, 128 sets in half-depth
                                    macros at 56.9% of the area
 =======  ==========  ============  ==========================================================
 
@@ -42,7 +42,9 @@ outline derived from the frozen synthesis at 54% utilisation near 1.6:1
 is fixed in ``flow/outline.tcl`` and stands in the specification's limits
 of both grades. The ECO changed no port, pin, pin position, outline or
 macro, and its changed instances and nets are listed in
-``eco/changes.txt``.
+``eco/changes.txt``. It added 409 cells, removed 84, resized and moved
+none, and rerouted 1,095 nets, against limits of 510, 120, 20, 0 and
+1,500.
 
 1.2  1.0 GHz grade and its metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -71,6 +73,7 @@ The metal revision is the grade's final database with ``ERR_STICKY`` bit
 4 (dropped operand) and revision 0x02 built from 21 spare cells, two tie
 swaps and new metal only: no cell is added, removed, resized or moved,
 and only the 48 changed nets have other wires (``metal/changes.txt``).
+Run R5 counts 46 nets rerouted against the grade.
 
 1.3  Derivatives
 ~~~~~~~~~~~~~~~~

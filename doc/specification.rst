@@ -1940,7 +1940,7 @@ RTL                      the metal revision's copy with ``half/sets.patch``,
                          applied by make in ``build/half/rtl``
 Testbench                the metal revision's copy with ``half/sets_tb.patch``
 Macro model              ``half/fakeram7_128x64.v``, the project's model of
-                         section 11.9 at 128 words
+                         ``tb/models/`` at 128 words, with its upset hook
 ``core_clk`` period      1.176 ns
 Constraints              ``amo_half_func.sdc``, ``amo_half_shift.sdc``, the
                          released ones with the derate of the new macro
