@@ -2,9 +2,9 @@
 .. half_release.rst  Clean-checkout sign-off and release runs, C7 and R7
 .. ----------------------------------------------------------------------
 
-======================================================================
-Runs C7, R7 and CI5: release 1.5 with the half derivative
-======================================================================
+==============================================================
+Runs C7, R7, CI5 and CI6: release 1.5 with the half derivative
+==============================================================
 
 1  Run C7
 =========
@@ -194,3 +194,5 @@ fourth lane beside the other three, after the shared sources::
 
 The longest lane is the grade's, at about 7 minutes. ``c7f5a26`` ran one
 bad copy of the bench, and the two added later take about 3 seconds more.
+CI6, the same run on commit ``392963c`` with the three bad copies and the
+documents of the release, passed 46 of 46 steps in 7 minutes 45 seconds.

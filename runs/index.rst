@@ -22,7 +22,7 @@ and grade databases in that order, and runs C5 and R5 those and the metal
 revision, each at its own period. Runs K1 and K2 are of the compact
 derivative at 1.176 ns, and runs C6 and R6 give the five databases.
 Runs N1 to N3 are of the half derivative at 1.176 ns, and runs C7 and R7
-give the six databases. Runs CI1 to CI5 are continuous-integration runs
+give the six databases. Runs CI1 to CI6 are continuous-integration runs
 from a fresh clone, before and after each derivative joined them, and give
 the time of the whole run as their stage.
 
@@ -499,4 +499,14 @@ the time of the whole run as their stage.
      - 0
      - 0
      - 20,025, 20,073, 20,350, 20,350, 20,277, 13,245
+     - Release 1.5 with the half derivative
+   * - CI6
+     - CI of the landing commit, 46 of 46 steps in four lanes, 7 min 45 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - Release 1.5 with the half derivative
