@@ -1917,6 +1917,7 @@ Synthesized cells               within a few percent of   31,454 at 1.0 ns
                                 the metal revision
 ==============================  ========================  ==========================
 
+----------------------------
 16  Half-capacity derivative
 ----------------------------
 
