@@ -58,16 +58,17 @@ and IR drop rest on the typical-only SRAM view and are estimates.
 | SLVT share of cells (own check) | at most 32% | 0.31% | 0.31% | 0.65% | 0.65% | 0.29% | 0.20% |
 | Workload power | 62.0 mW for the grade | 51.46 mW | 51.50 mW | 60.68 mW | 60.68 mW | 52.10 mW | 54.79 mW |
 | Update interval, read-merge latency | 2.0, 8 cycles | 2.0, 4 | 2.0, 4 | 2.0, 4 | 2.0, 4 | 2.0, 4 | 2.0, 4 |
-| Die | frozen outline; goals 28,872 and 20,932 um2 | 36,090 um2, 1.59:1 | the same | the same | the same | 28,867 um2, 1.51:1 | 20,523 um2, 2.12:1 |
+| Die | frozen outline; goals 28,872 and 20,932 um2 | 36,090 um2, 1.59:1 | the same | the same | the same | 28,867 um2, 1.51:1 | 20,523 um2, 2.125:1 |
 | Router violations, DRC beyond stock, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass |
 | Coverage (lines, branches); mutants caught | 90%; 85% and 70% | 99.3%, 99.2%; 100% | the same | the same | the same | the same | 99.4%, 99.2%; 100% |
 | Cells, synthesized | at most 100,000 | 30,824 | 31,084 | 31,559 | 31,454 | 31,029 | 30,540 |
 
 The ECO added 409, removed 84 and resized or moved no cells, within its
 limits, and the metal revision added, removed, resized and moved none.
-Scan shift through every chain, four-state reset, the floorplan check
-with its bad case, the views check and the project's equivalence of each
-routed netlist pass for every database.
+Scan shift through every chain, four-state reset, the views check and the
+project's equivalence of each routed netlist pass for every database, and
+the floorplan check with its bad case for the frozen design, the grade and
+both derivatives (run C7).
 
 ## Open points for a chip team
 
