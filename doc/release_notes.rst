@@ -151,10 +151,10 @@ Proofs and tests
     with four lanes once outside CI, but four lanes were not laid out or
     signed off.
   - The half derivative's width lint covers the RTL and not the bench,
-    whose locked files have width warnings of their own. Its bench ID
-    check and the RTL take the revision from the same rule, 0x12 at 128
-    sets. Only its new directed cases set ``addr[47]``, and its random
-    pools vary ``addr[13]`` but not ``addr[47]``.
+    whose locked files have width warnings of their own. Only its new
+    directed cases set ``addr[47]``, and its random pools vary ``addr[13]``
+    but not ``addr[47]``. Its bad copies of the bench run only the
+    directed run.
 
 Function
   - The home line has no poison input. The coherence agent must keep a
