@@ -13,10 +13,9 @@ tiles.
 
 ![Routed layout of the 1.0 GHz grade, run F6](doc/images/amo_routed.png)
 
-The picture shows the routed 1.0 GHz grade: the north macro row (way 0)
-and the south row (way 1) in mirrored pairs, the middle band with the
-word columns' decoders, lanes and snapshots, and each word's 64-bit line
-bits running over its column on M5 and M7.
+Way 0's macros stand in the north row and way 1's in the south, in
+mirrored pairs about the middle band, where each word's line bits run
+over its column on M5 and M7.
 
 ## Status
 
@@ -41,12 +40,11 @@ Release history and the full list of known limits are in the
 
 ## Requirements and results
 
-Each column names the run that measured its figures
-([run table](runs/index.rst)). Rows marked as own checks come from the
-project's scripts in run C7, the rest from sign-off. Macro timing, power
+Figures are sign-off's in run R7, and the own checks' in run C7
+([run table](runs/index.rst)). Macro timing, power
 and IR drop rest on the typical-only SRAM view and are estimates.
 
-| Requirement | Limit | Frozen (R7) | ECO (R7) | 1.0 GHz grade (R7) | Metal revision (R7) | Compact (R7) | Half (R7) |
+| Requirement | Limit | Frozen | ECO | Grade | Metal | Compact | Half |
 |---|---|---|---|---|---|---|---|
 | Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 | +41.3 ps | +31.8 ps | +35.6 ps at 1.0 ns | +35.0 ps at 1.0 ns | +58.0 ps | +63.1 ps |
 | Setup, shift, SS, 10 ns | slack >= 0 | +397.6 ps | +398.2 ps | +311.4 ps | +311.2 ps | +376.8 ps | +404.0 ps |
@@ -108,21 +106,17 @@ It runs sign-off's lock, design, bench, coverage and mutant checks on the
 frozen RTL and each patched copy, the flow to detailed placement with
 equivalence, early sign-off and the floorplan check for the frozen design,
 the grade and both derivatives, and the own checks with their bad inputs,
-in four lanes side by side (7 min 46 s on 15 cores, run CI5).
+in four lanes side by side (7 min 45 s on 15 cores, run CI6).
 
 | Target | What it does |
 |---|---|
 | `make signoff` | every database from synthesis to GDS and views, its sign-off run and every own check (about 115 minutes, run C7); `SIGNOFF_FLAGS=--record` records the figures, `--release` holds the runs to the release bars |
-| `make final`, `make eco` | the frozen and ECO databases |
-| `make fast-final`, `make metal` | the 1.0 GHz grade and its metal revision |
-| `make compact-final`, `make half-final` | the two derivatives |
 | `make views`, `make check-views` | hand-off views of every database (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) in `build/views/`, held to their databases |
 | `make half-signoff`, `make compact-signoff`, `make fast-signoff`, `make metal-signoff` | one database's sign-off run and own checks |
 | `make model` | the message and pipeline models (outside CI) |
 
-`build/` may be a link to a cache folder. A stage is redone only when the
-content of its inputs changes, so a fresh checkout rebuilds nothing that
-the cache already holds.
+`build/` may be a link to a cache folder: a stage is redone only when
+its inputs' content changes.
 
 RTL is in `rtl/` (frozen), with the later changes as patches in `eco/`,
 `fast/`, `metal/` and `half/` that make applies to copies. Constraints by
@@ -135,11 +129,10 @@ mode are in `constraints/`, layout scripts and settings by stage in
 
 The project needs the sign-off command `signoff`, which judges every
 database, and four tools for synthesis, placement and routing, simulation
-and equivalence, named with their versions and the steps that each runs
-in [`tools/README.rst`](tools/README.rst). OpenROAD draws the pictures,
-KLayout merges the GDS, Verilator runs the testbench under sign-off and
-the width lint, SymbiYosys with Yosys proves the grade's macro enables,
-ImageMagick scales the pictures, and the protocol models need Rumur
-(`apt-get install rumur`, which `make model` does when it is missing).
+and equivalence, named with their versions and steps in
+[`tools/README.rst`](tools/README.rst). OpenROAD draws and ImageMagick
+scales the pictures, KLayout merges the GDS, Verilator runs the bench
+under sign-off and the width lint, SymbiYosys proves the grade's macro enables, and the protocol
+models need Rumur (`make model` installs it when it is missing).
 The ASAP7 platform of OpenROAD-flow-scripts is read where it is installed
 (`$FLOW_HOME/platforms/asap7`), and none of its files is copied.
