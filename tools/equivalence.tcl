@@ -78,6 +78,11 @@ if {[regexp -line {^(x|undriven|full_case|parallel_case)\M} [read $channel]]} {
 close $channel
 
 # Job
+# The search is bounded by counted steps as well as by wall time. Under a
+# wall-time bound alone its shares end by the clock, so the relation that it
+# finds depends on the load of the machine; counted steps make each run of a
+# job take the same path at a given thread count. 10^11 steps is about a
+# hundred times what the largest proof of the project counts.
 set channel [open $root/tools/equivalence.job.in]
 set job [read $channel]
 close $channel
@@ -87,12 +92,16 @@ set job [string map [list \
     @GOLDEN_X@ $golden_x \
     @HINTS@ "\[[join $hint_words {, }]\]" \
     @THREADS@ $threads \
-    @BUDGET@ 3600] $job]
+    @BUDGET@ 3600 \
+    @STEPS@ 100000000000] $job]
 set channel [open job.yaml w]
 puts -nonewline $channel $job
 close $channel
 
 # Proof
+# The verbose trace goes to run.log, so that two runs of a job can be
+# compared by the path that their search took and the steps it counted.
+set env(EQCHECK_VERBOSE) 1
 set start [clock seconds]
 set code 0
 if {[catch { exec eqcheck --config job.yaml >& run.log }]} {
@@ -102,8 +111,12 @@ if {[catch { exec eqcheck --config job.yaml >& run.log }]} {
     }
 }
 set seconds [expr {[clock seconds] - $start}]
-set channel [open run.log a]
-puts $channel "exit $code, wall time $seconds s"
+set channel [open run.log]
+set steps unknown
+regexp -line {^steps counted: (\d+)} [read $channel] -> steps
 close $channel
-puts "equivalence: exit $code after $seconds s (log in $work/run.log)"
+set channel [open run.log a]
+puts $channel "exit $code, wall time $seconds s, steps $steps"
+close $channel
+puts "equivalence: exit $code after $seconds s and $steps steps (log in $work/run.log)"
 exit $code
