@@ -333,8 +333,9 @@ signoff:
 	    fast-check-floorplan-final fast-check-floorplan-spares-bad \
 	    fast-port-compare fast-port-compare-bad fast-other-way fast-other-way-bad fast-enable-cover \
 	    fast-enable-cover-bad fast-equivalence-final check-views-fast \
-	    metal-signoff-run metal-own-checks metal-check-skew metal-equivalence metal-changes \
-	    metal-changes-bad metal-port-compare metal-port-compare-bad metal-bench-bad check-views-metal \
+	    metal-signoff-run metal-own-checks metal-check-skew metal-equivalence metal-equivalence-bad \
+	    metal-changes metal-changes-bad metal-port-compare metal-port-compare-bad metal-bench-bad \
+	    check-views-metal \
 	    compact-signoff-run compact-own-checks compact-check-skew compact-same-rtl compact-check-floorplan \
 	    compact-check-floorplan-final compact-check-floorplan-bad compact-equivalence-final check-views-compact \
 	    compact-pin-map \

@@ -116,8 +116,8 @@ metal-changes-bad: $(METAL)/final/amo.odb
 # Sign-off of the revision and its own checks
 # ----------------------------------------------------------------------
 
-.PHONY: metal-signoff-run metal-own-checks metal-check-skew metal-equivalence metal-port-compare \
-        metal-port-compare-bad metal-signoff
+.PHONY: metal-signoff-run metal-own-checks metal-check-skew metal-equivalence metal-equivalence-bad \
+        metal-port-compare metal-port-compare-bad metal-signoff
 
 metal-signoff-run: metal views-metal
 	signoff run signoff/amo_fast_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -142,6 +142,22 @@ metal-check-skew: metal
 metal-equivalence: SYNTH_STAGES := none
 metal-equivalence: $(METAL)/final/amo.odb $(METAL)/synth/amo.v
 	DESIGN_FILE=$(METAL)/design.json $(EQUIVALENCE) $(METAL)/final/amo.v build/equivalence_metal
+
+# The same proof must not pass on a copy of the routed netlist with one
+# gate of the change inverted. It ends undecided (exit 2), not with a
+# difference, because the job names no reset: with free registers and no
+# reset a difference has to show from every power-up of the RTL.
+metal-equivalence-bad: SYNTH_STAGES := none
+metal-equivalence-bad: $(METAL)/final/amo.odb $(METAL)/synth/amo.v
+	rm -rf build/metal_equivalence_bad
+	mkdir -p build/metal_equivalence_bad/netlist
+	sed -f tests/cases/metal_equivalence_inverted.sed $(METAL)/final/amo.v > build/metal_equivalence_bad/netlist/amo.v
+	! cmp -s $(METAL)/final/amo.v build/metal_equivalence_bad/netlist/amo.v
+	code=0; \
+	DESIGN_FILE=$(METAL)/design.json $(EQUIVALENCE) build/metal_equivalence_bad/netlist/amo.v \
+	    build/metal_equivalence_bad/proof || code=$$?; \
+	if [ $$code -eq 0 ]; then echo "the proof passed a copy with an inverted gate"; exit 1; fi; \
+	grep -m 1 -o 'Verdict: [A-Z-]* (exit [0-9])' build/metal_equivalence_bad/proof/run.log
 
 # The revision's RTL against the grade's at every port, in the revision's bench
 # runs without upsets. apb_prdata may differ only in reads of ID and ERR_STICKY,
@@ -170,8 +186,8 @@ metal-port-compare-bad: metal-sources
 
 # The revision's sign-off, equivalence, views and own checks
 metal-signoff:
-	scripts/ci metal-signoff-run metal-own-checks metal-check-skew metal-equivalence metal-changes \
-	    metal-changes-bad metal-port-compare metal-port-compare-bad metal-bench-bad check-views-metal
+	scripts/ci metal-signoff-run metal-own-checks metal-check-skew metal-equivalence metal-equivalence-bad \
+	    metal-changes metal-changes-bad metal-port-compare metal-port-compare-bad metal-bench-bad check-views-metal
 
 # ----------------------------------------------------------------------
 # Bench of the revision against bad copies
