@@ -77,12 +77,21 @@ if {[regexp -line {^(x|undriven|full_case|parallel_case)\M} [read $channel]]} {
 }
 close $channel
 
+# Step budget
+# Without hints the register search is bounded by counted steps as well as
+# by wall time. Under a wall-time bound alone its shares end by the clock,
+# so the relation that it finds depends on the load of the machine, and
+# counted steps make every run take the same path at a given thread count.
+# With hints the step budget is left out, because eqcheck then drops the
+# ladder that follows the hints ("it does not serve under budget_steps"),
+# and no relation is found.
+if {[llength $hint_words] == 0} {
+    set step_budget "budget_steps: 100000000000"
+} else {
+    set step_budget "# budget_steps left out: the hints guide the search"
+}
+
 # Job
-# The search is bounded by counted steps as well as by wall time. Under a
-# wall-time bound alone its shares end by the clock, so the relation that it
-# finds depends on the load of the machine; counted steps make each run of a
-# job take the same path at a given thread count. 10^11 steps is about a
-# hundred times what the largest proof of the project counts.
 set channel [open $root/tools/equivalence.job.in]
 set job [read $channel]
 close $channel
@@ -93,7 +102,7 @@ set job [string map [list \
     @HINTS@ "\[[join $hint_words {, }]\]" \
     @THREADS@ $threads \
     @BUDGET@ 3600 \
-    @STEPS@ 100000000000] $job]
+    @STEP_BUDGET@ $step_budget] $job]
 set channel [open job.yaml w]
 puts -nonewline $channel $job
 close $channel
