@@ -29,6 +29,9 @@ Release  Runs        Commit        Content
 1.4      C6, R6      ``0d76d5e``   the compact derivative ``amo_compact`` at 80% of the area
 1.5      C7, R7      ``31536d3``   the half derivative ``amo_half``, 128 sets in half-depth
                                    macros at 56.9% of the area
+1.5.1    C9          ``4988bae``   the same six databases, with the metal revision's
+                                   equivalence proof bounded by counted steps, so that it
+                                   decides the same way whatever the load
 =======  ==========  ============  ==========================================================
 
 1.1  Frozen RTL and the ECO
@@ -91,6 +94,25 @@ clock tree and 31 spare groups (section 16). Its floorplan comes from runs
 N1 to N3. With 256 sets its patched RTL is proved equal to the metal
 revision's.
 
+1.4  Release 1.5.1
+~~~~~~~~~~~~~~~~~~
+
+Release 1.5 rebuilt from a clean checkout on another 15-core machine (run
+C8, 231 minutes) gave SIGNOFF PASS for all six databases and the final
+DEFs of run C7, but the project's equivalence check of the metal revision
+ended undecided after 120 s, so 68 of 69 steps passed. Six reruns on the
+same build passed. The proof runs without hints, and its register search
+worked in shares of wall time, so the relation that it found depended on
+the load. Jobs without hints are now bounded by counted steps, which gave
+one search path in every run, idle or loaded, and the proof passed in
+every recorded run since (run Q2). Hinted proofs keep the wall-time
+search, since the step bound drops the part that follows the hints, and
+each of them passed five of five runs under load. No database changed.
+Run C9 rebuilt all six from a clean checkout of commit ``4988bae`` and
+passed 70 of 70 steps. Unlike the earlier releases, 1.5.1 was not held
+to the release bars by ``signoff run --release``, which was not run for
+lack of time.
+
 ---------------
 2  Known limits
 ---------------
@@ -138,7 +160,16 @@ Proofs and tests
     the other line is in use, and which neither coverage nor mutants
     count.
   - The project's equivalence check of the metal revision proves it only
-    without the synthesis stages as hints (run M1).
+    without the synthesis stages as hints (run M1). Its search is bounded
+    by counted steps and takes one path, but the hinted proofs of the
+    other netlists still search in shares of wall time, and their paths
+    vary from run to run. None of their recorded runs was undecided
+    (run Q2).
+  - The metal revision's proof does not pass a copy of its netlist with
+    one gate of the change inverted, but it ends undecided rather than
+    with a difference, because the job names no reset and each path of
+    the change reaches a port only through an APB read (run Q2). Naming
+    the reset would let off the design's behaviour before reset.
   - The testbench leaves two cases that the interface leaves free
     unexercised: a reset released at the same instant as a clock edge,
     and a counter cleared in a cycle in which it counts (run B3).

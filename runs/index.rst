@@ -22,7 +22,9 @@ and grade databases in that order, and runs C5 and R5 those and the metal
 revision, each at its own period. Runs K1 and K2 are of the compact
 derivative at 1.176 ns, and runs C6 and R6 give the five databases.
 Runs N1 to N3 are of the half derivative at 1.176 ns, and runs C7 and R7
-give the six databases. Runs CI1 to CI6 are continuous-integration runs
+give the six databases. Run C8 is release 1.5 rebuilt on another
+machine, run Q2 the repeated equivalence proofs, and run C9 release
+1.5.1; C8 and C9 left the recorded figures unchanged. Runs CI1 to CI6 are continuous-integration runs
 from a fresh clone, before and after each derivative joined them, and give
 the time of the whole run as their stage.
 
@@ -510,3 +512,33 @@ the time of the whole run as their stage.
      - n/a
      - n/a
      - Release 1.5 with the half derivative
+   * - C8
+     - clean checkout of release 1.5 on another machine, 68 of 69 steps, metal proof undecided
+     - +41.3, +31.8, +35.6, +35.0, +58.0, +63.1
+     - 0
+     - +1.0, +1.5, +1.9, +1.9, +2.4, +3.1
+     - 51.46, 51.50, 60.68, 60.68, 52.10, 54.79
+     - 0
+     - 0
+     - 20,025, 20,073, 20,350, 20,350, 20,277, 13,245
+     - Metal proof that repeats
+   * - Q2
+     - equivalence proofs repeated, idle and loaded, with and without a step budget
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Metal proof that repeats
+   * - C9
+     - clean checkout, six databases (PASS, PASS, PASS, PASS, PASS, PASS), 70 of 70 steps
+     - +41.3, +31.8, +35.6, +35.0, +58.0, +63.1
+     - 0
+     - +1.0, +1.5, +1.9, +1.9, +2.4, +3.1
+     - 51.46, 51.50, 60.68, 60.68, 52.10, 54.79
+     - 0
+     - 0
+     - 20,025, 20,073, 20,350, 20,350, 20,277, 13,245
+     - Metal proof that repeats

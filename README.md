@@ -19,7 +19,7 @@ over its column on M5 and M7.
 
 ## Status
 
-**Release 1.5**, six databases, all signed off:
+**Release 1.5.1**, six databases, all signed off:
 
 | Database | Sign-off level | Build | What it is |
 |---|---|---|---|
@@ -31,16 +31,19 @@ over its column on M5 and M7.
 | Half derivative | `amo_half` | `make half-final` | the same with 128 sets in half-depth macros, in 56.9% of the area |
 
 All six give **SIGNOFF PASS** with every own check from one clean-checkout
-`make signoff SIGNOFF_FLAGS=--record` (run C7, commit `ab08c0b`) and pass
-`signoff run --release` with the lock compared (run R7, commit `31536d3`).
-The five earlier databases rebuilt with final DEFs equal, byte for byte,
-to release 1.4's. No row stands in `tb/pending` or `signoff/pending`.
+`make signoff SIGNOFF_FLAGS=--record` (run C9, commit `4988bae`, 70 of 70
+steps). Release 1.5's `signoff run --release` passed (run R7); it was not
+rerun for 1.5.1.
+The six final DEFs are equal, byte for byte, to release 1.5's (run C7).
+Release 1.5.1 changes only the equivalence check of the metal revision,
+which a rebuild of release 1.5 on another machine had left undecided
+(runs C8 and Q2). No row stands in `tb/pending` or `signoff/pending`.
 Release history and the full list of known limits are in the
 [release notes](doc/release_notes.rst).
 
 ## Requirements and results
 
-Figures are sign-off's in run R7, and the own checks' in run C7
+Figures are sign-off's in run R7, equal in run C9, and the own checks' in run C9
 ([run table](runs/index.rst)). Macro timing, power
 and IR drop rest on the typical-only SRAM view and are estimates.
 
@@ -66,7 +69,7 @@ limits, and the metal revision added, removed, resized and moved none.
 Scan shift through every chain, four-state reset, the views check and the
 project's equivalence of each routed netlist pass for every database, and
 the floorplan check with its bad case for the frozen design, the grade and
-both derivatives (run C7).
+both derivatives (run C9).
 
 ## Open points for a chip team
 
@@ -88,7 +91,10 @@ both derivatives (run C7).
   add a flop on `apb_pclk` or behind a clock gate.
 - Sign-off's `rtl` check rests some parity-tree compare points on random
   cycles. The project's equivalence check proves every routed netlist in
-  full.
+  full. Only the metal revision's proof takes one search path in every
+  run; the others search by wall time and decided in every recorded run.
+  On a copy of the metal netlist with an inverted gate the proof ends
+  undecided, not with a difference (run Q2).
 
 The chip team's notes on placing and connecting each database are in the
 [integration notes](doc/integration.rst), the design in the
@@ -110,7 +116,7 @@ in four lanes side by side (7 min 45 s on 15 cores, run CI6).
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every database from synthesis to GDS and views, its sign-off run and every own check (about 115 minutes, run C7); `SIGNOFF_FLAGS=--record` records the figures, `--release` holds the runs to the release bars |
+| `make signoff` | every database from synthesis to GDS and views, its sign-off run and every own check (119 minutes on this project's 15-core machine, run C9, and 231 minutes on another 15-core machine, run C8); `SIGNOFF_FLAGS=--record` records the figures, `--release` holds the runs to the release bars |
 | `make views`, `make check-views` | hand-off views of every database (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) in `build/views/`, held to their databases |
 | `make half-signoff`, `make compact-signoff`, `make fast-signoff`, `make metal-signoff` | one database's sign-off run and own checks |
 | `make model` | the message and pipeline models (outside CI) |
