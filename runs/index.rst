@@ -542,3 +542,13 @@ the time of the whole run as their stage.
      - 0
      - 20,025, 20,073, 20,350, 20,350, 20,277, 13,245
      - Metal proof that repeats
+   * - CI7
+     - CI of commit dcf6d2e, 46 of 46 steps in four lanes, 6 min 7 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Metal proof that repeats

@@ -253,12 +253,14 @@ are those of run C7, byte for byte (``bdb2ffc7``, ``b88483c7``,
 revision's proof counted 819,774,768 steps, and its bad copy ended
 undecided after 1,266,485,802 steps, as in section 4.
 
-6  Not run
-==========
+6  Release runs and CI
+======================
 
-``signoff run --release`` of the six configurations on C9's build (run
-R8) and a CI run from a fresh clone of the landing commit (run CI7) were
-not run before this record was written, for lack of time. Release 1.5.1
-therefore rests on C9 alone, whose sign-off figures equal run R7's. The
-CI of the landing commit runs the same steps as run CI6, with the placed
-netlists' proofs unchanged (they have hints and get no step budget).
+``signoff run --release`` of the six configurations on C9's build was
+not run, for lack of time. Release 1.5.1 therefore rests on C9, whose
+recorded sign-off figures equal run R7's.
+
+CI7 is ``.ci/run`` with an empty ``HOME`` in a fresh clone of commit
+``dcf6d2e``. It passed 46 of 46 steps in 6 minutes 7 seconds, against
+7 minutes 45 seconds in run CI6. The placed netlists' proofs in it have
+hints and so no step budget.

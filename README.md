@@ -112,7 +112,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks on the
 frozen RTL and each patched copy, the flow to detailed placement with
 equivalence, early sign-off and the floorplan check for the frozen design,
 the grade and both derivatives, and the own checks with their bad inputs,
-in four lanes side by side (7 min 45 s on 15 cores, run CI6).
+in four lanes side by side (6 min 7 s on 15 cores, run CI7).
 
 | Target | What it does |
 |---|---|
