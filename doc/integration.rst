@@ -210,8 +210,9 @@ At power-up the top must do the following:
 2. Assert both resets, run both clocks, and release the resets in either
    order.
 3. Wait while the core side writes the tag macros invalid, 256 cycles of
-   ``core_clk``. ``south_req_ready``, ``north_probe_ready`` and both link-up
-   outputs stay low until then and rise together.
+   ``core_clk``. Both link-up outputs stay low until then, and
+   ``south_req_ready`` and ``north_probe_ready`` rise one edge after them
+   (Insolation-AMO Interface, section 9.1).
 4. Have the coherence agent grant its credits when ``north_link_up`` rises,
    at least three and at most eight outstanding (Insolation-AMO
    Specification, section 12.3.5). The block's credit count starts at zero.
@@ -219,7 +220,7 @@ At power-up the top must do the following:
    that such an access ends with ``apb_pslverr`` and has no effect, while
    ``ID`` and ``STATUS`` answer from the first cycle after the APB reset.
 
-The two link-up outputs carry the same value. Both are low from edge R+1 of
+The two link-up outputs carry the same value. Both are low from edge R of
 a core reset to the end of the tag initialisation, and the duty of each
 neighbour is given below.
 

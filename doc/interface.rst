@@ -729,15 +729,16 @@ messages and credits, clears the error counters, ``ERR_STICKY`` and
 ``INJECT``, and clears the core-active flag. After it the block writes the
 tag macros invalid over 256 cycles (128 in ``amo_half``) and clears the
 not-recently-used bits.
-The ready outputs are low from edge R, and ``south_link_up``,
-``north_link_up``, ``south_rsp_valid`` and ``north_msg_valid`` from edge
-R+1, until the initialisation ends. A response or message sampled at R+1 is
-still valid. Credits and home lines sampled from edge R until the domain
-leaves reset are discarded. The initialisation takes the 256 edges after
-edge L, and the ready and link outputs rise together after edge L+256
-(128 edges and L+128 in ``amo_half``). A
-request or probe presented in the first cycle in which the ready outputs
-are high is accepted and handled normally.
+The ready, link-up and valid outputs (``south_req_ready``,
+``north_probe_ready``, ``south_link_up``, ``north_link_up``,
+``south_rsp_valid`` and ``north_msg_valid``) are low from edge R, so no
+response or message is sampled at R+1. Credits and home lines sampled from
+edge R until the domain leaves reset are discarded. The initialisation
+takes the 256 edges after edge L. The link-up outputs rise after edge
+L+256 and the ready outputs one edge later, after edge L+257, because the
+intake registers its ready from the core-active flag (L+128 and L+129 in
+``amo_half``). A request or probe presented in the first cycle in which
+the ready outputs are high is accepted and handled normally.
 
 The agent and the slice follow the link outputs as section 5 requires.
 Updates whose partial lines are still in the block are lost with them. APB

@@ -297,10 +297,11 @@ Each domain has a reset synchroniser (``amo_reset_sync``) with asynchronous
 assertion and synchronous release, followed by one more register in the
 domain, the timed reset. The timed reset resets the registers of the domain
 synchronously, because no ASAP7 scan flop has an asynchronous reset. It also
-forces the domain's ready outputs low at once, each ready output being its
-ready register gated by the timed reset. The extra register keeps the
-asynchronous assertion away from the outputs, where it would be an untimed
-path from a reset pin to a port. The timed reset register samples the
+forces the domain's ready outputs low at once, and in the core domain the
+link-up outputs, ``south_rsp_valid`` and ``north_msg_valid`` as well, each
+output being its register gated by the timed reset. The extra register
+keeps the asynchronous assertion away from the outputs, where it would be
+an untimed path from a reset pin to a port. The timed reset register samples the
 synchroniser's output as it stood before the edge, so an assertion at the
 same instant as a rising edge clears the synchroniser at that edge and is
 taken by the timed reset at the next one. ``test_mode`` bypasses both
