@@ -541,7 +541,7 @@ Access                                 Wait states                 pslverr  Effe
 =====================================  ==========================  =======  ======
 ``ID`` or ``STATUS``                   none                        0        yes
 Core register, core active             until the crossing returns  0        yes
-Core register, core inactive at start  none                        1        none
+Core register, core inactive at start  one                         1        none
 Core register, core reset in access    until the flag falls        1        none
 Other address, unaligned included      none                        1        none
 =====================================  ==========================  =======  ======
