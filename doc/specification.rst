@@ -433,8 +433,9 @@ straps. M8 and M9 carry a mesh of wide straps, widened over the macro rows,
 and carry no signals.
 
 The grid is fed from bump pads of about 16 um at a 50 um pitch for each
-rail. Sign-off gets one source point for each pad on the M9 strap under it,
-about fifteen for each rail over the core. The specification's limit on
+rail. Sign-off places a source point every 4 um along each M9 strap under a
+pad, 84 for ``VDD`` and 72 for ``VSS`` (Insolation-AMO Integration Notes,
+section 3.2). The specification's limit on
 static drop is 3% for each rail, which is 21 mV at the 0.70 V of the
 typical corner where sign-off computes the power. The block is flat, so
 the whole limit belongs to this level. Sign-off adds 1.2 mW to the power of
