@@ -769,12 +769,12 @@ release has three wait states, since the APB side acts from edge L+1.
 ``test_mode`` high bypasses both reset synchronisers, and each reset port
 then drives its domain's timed reset register directly. With ``scan_en``
 low the block works normally in this state, which the tester uses for
-capture. Entry into reset
-is unchanged. A domain leaves reset at the first rising edge after the
-release instead of the third, so the core's ready and link outputs rise two
-cycles earlier, after the 256 edges (128 in ``amo_half``) of
-initialisation that follow edge L,
-and the read of ``ID`` described in section 9.2 has one wait state. A
-release at the same instant as a rising edge is a race in this state, and
-the tester keeps releases away from the edges. ``test_mode`` changes only
-while both resets are released, or while both are asserted.
+capture. A reset is then taken only when it is held across a rising edge,
+which is edge R, and a pulse between two edges has no effect. A domain
+leaves reset at the first rising edge after the release instead of the
+third, so the core's link-up and ready outputs rise two cycles earlier, at
+the edges that section 9.1 counts from edge L, and the read of ``ID``
+described in section 9.2 has one wait state. An assertion or a release at
+the same instant as a rising edge is a race in this state, and the tester
+keeps releases away from the edges. ``test_mode`` changes only while both
+resets are released, or while both are asserted.
