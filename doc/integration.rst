@@ -235,10 +235,11 @@ Output             Edge   Duty of the neighbour
 =================  =====  ==================================================================
 
 A core reset alone discards the partial lines, snapshots, queued messages
-and credits, and the updates held in the block are lost with them. A core
-register access in progress ends with ``apb_pslverr``. An APB reset alone
-leaves the core side and its south and north interfaces running, and an
-abandoned write to a core register takes effect whole or not at all.
+and credits, and the updates held in the block are lost with them. How a
+core register access in progress ends is given in the Insolation-AMO
+Interface, section 9.1. An APB reset alone leaves the core side and its
+south and north interfaces running, and an abandoned write to a core
+register takes effect whole or not at all.
 
 -------------------
 6  Port budgets

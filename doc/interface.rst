@@ -534,17 +534,19 @@ INJECT        8      tag_arm     flip the parity bit of the next tag written
                                  valid, reads 1 until used
 ============  =====  ==========  ================================================
 
-The outcome of each APB access is given below.
+The outcome of each APB access is given below. Section 9.1 describes the
+accesses that meet a core reset.
 
-=====================================  ==========================  =======  ======
-Access                                 Wait states                 pslverr  Effect
-=====================================  ==========================  =======  ======
-``ID`` or ``STATUS``                   none                        0        yes
-Core register, core active             until the crossing returns  0        yes
-Core register, core inactive at start  one                         1        none
-Core register, core reset in access    until the flag falls        1        none
-Other address, unaligned included      none                        1        none
-=====================================  ==========================  =======  ======
+===============================================  ==========================  =======  ======
+Access                                           Wait states                 pslverr  Effect
+===============================================  ==========================  =======  ======
+``ID`` or ``STATUS``                             none                        0        yes
+Core register, core active                       until the crossing returns  0        yes
+Core register, core inactive at start            one                         1        none
+Core register, core reset, acted by edge R       until the crossing returns  0        yes
+Core register, core reset, not acted by edge R   until the flag falls        1        none
+Other address, unaligned included                none                        1        none
+===============================================  ==========================  =======  ======
 
 -------------------------------
 8  Errors and error injection
@@ -743,8 +745,12 @@ the ready outputs are high is accepted and handled normally.
 The agent and the slice follow the link outputs as section 5 requires.
 Updates whose partial lines are still in the block are lost with them. APB
 accesses to core registers answer ``apb_pslverr`` without effect while the
-core is not active. An access in progress when the core resets ends with
-``apb_pslverr`` and has no effect.
+core is not active. A core register access in progress at a core reset
+ends normally when the core side acted on it at edge R or earlier, with
+the value from before the reset or with a write that the reset then
+clears. Such an access ends within four cycles of ``apb_pclk`` after edge
+R. Every other access in progress ends with ``apb_pslverr`` and has no
+effect.
 
 9.2  APB reset alone
 ~~~~~~~~~~~~~~~~~~~~

@@ -315,9 +315,12 @@ acknowledge through two-flop synchronisers, and the address and data stay
 stable while the request is high. A core-active flag, cleared by the core
 reset and set when the tag initialisation ends, is synchronised to the APB
 side. The APB side raises a request only while the flag is set and the
-acknowledge is low, and answers ``apb_pslverr`` without effect when the
-flag is clear or falls during the access. After its reset the core ignores
-a request until it has seen the request low.
+acknowledge is low. It answers ``apb_pslverr`` without effect when the
+flag is clear at the start of the access, or falls before the core side
+has acted on the request. The acknowledge and the core-side read data
+take no core reset, so an access that the core side acted on by edge R
+ends normally (Insolation-AMO Interface, section 9.1). After its reset the
+core ignores a request until it has seen the request low.
 
 ----------------
 5  Floorplan
