@@ -262,9 +262,10 @@ not hold allocates it, and sends home the line that it replaces as EVICT.
 The new line holds the identity in all words except the updated one, which
 holds the identity combined with the operand. The victim is way 0 if it is
 invalid, else way 1 if it is invalid, else the way named by the set's
-not-recently-used bit. A hit or an allocation sets that bit to the other
-way of the set. Probes and invalidations leave it unchanged, and the core
-reset clears it.
+not-recently-used bit. A way with bad tag parity counts as invalid in this
+choice. A hit by an update or a local read, or an allocation, sets that
+bit to the other way of the set. Probes and invalidations leave it
+unchanged, and the core reset clears it.
 
 4.3  Local reads
 ~~~~~~~~~~~~~~~~
