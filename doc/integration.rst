@@ -227,9 +227,9 @@ neighbour is given below.
 =================  =====  ==================================================================
 Output             Edge   Duty of the neighbour
 =================  =====  ==================================================================
-``north_link_up``  north  While low, send no probe, credit or home line, drop the home lines
-                          owed to the block and take its outstanding probes as answered
-                          without data. Grant the credits again when it rises.
+``north_link_up``  north  While low, start no probe, send no credit or home line, drop the
+                          home lines owed to the block and take its outstanding probes as
+                          answered without data. Grant the credits again when it rises.
 ``south_link_up``  south  While low, cancel the outstanding reads and expect no response for
                           them. Issue them again only after it rises.
 =================  =====  ==================================================================

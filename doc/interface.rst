@@ -354,9 +354,9 @@ The L2 slice:
 
 The coherence agent:
 
-* sends no probe, credit or home line while ``north_link_up`` is low, and
-  while it is low drops the home lines that it owes the block and treats
-  the block's outstanding probes as answered without data,
+* starts no probe and sends no credit or home line while ``north_link_up``
+  is low, and while it is low drops the home lines that it owes the block
+  and treats the block's outstanding probes as answered without data,
 * grants its credits when ``north_link_up`` rises, with at most eight
   outstanding,
 * takes each message and returns its credit without waiting for a home
@@ -367,8 +367,11 @@ The coherence agent:
 * may take an EVICT or PROBE_ACK from the block while that block's
   READ_HOME of the same line waits, and sets ``north_home_included`` when
   the home line includes the partial line of such a message,
-* holds a probe's valid and address stable until the transfer, and expects
-  one PROBE_ACK for each accepted probe,
+* may have several probes outstanding, holds a probe's valid and address
+  stable until the transfer, and expects one PROBE_ACK for each accepted
+  probe,
+* may withdraw a probe that is not transferred when ``north_link_up``
+  falls, or hold it until the block takes it after the link rises,
 * with the ECO database, does not merge a word that arrives with its poison
   bit set into its home copy, and holds that word as poisoned on its own
   side (section 8.1).

@@ -190,7 +190,8 @@ fills only while the agent withholds credits.
 
 ``north_link_up`` is low from core reset until the tag initialisation ends.
 While it is low the agent drops the home lines that it owes the block,
-treats its outstanding probes as answered without data and sends nothing.
+treats its outstanding probes as answered without data and starts no new
+transfer (Insolation-AMO Interface, section 5).
 When it rises the agent grants its credits to a counter that starts at
 zero. ``south_link_up`` carries the same value to the slice, which cancels
 its outstanding reads while it is low. Without it, a core reset alone would
@@ -1316,9 +1317,11 @@ the agent model of the testbench and the reference model follow them.
   PROBE_ACK counts as answered without data. The agent sends no probe to a block
   whose link is low and counts that block as holding no partial. Updates in the
   intake at the reset are lost with the partial.
-* The agent has at most one probe outstanding per block, sends one probe for
-  each read that needs it, and probes every other block, because no block
-  announces its partials.
+* The agent of the message model has at most one probe outstanding per
+  block. This limit belongs to the model's agent only, and the block takes
+  several (Insolation-AMO Interface, section 5). The agent sends one probe
+  for each read that needs it, and probes every other block, because no
+  block announces its partials.
 * READ_HOME enters the outbound FIFO at edge s+3, together with the loading of
   the snapshot and the eviction entries, so a home line never arrives before its
   snapshot is complete.
