@@ -345,7 +345,9 @@ The L2 slice:
 
 * holds a request's valid and fields stable from the cycle valid rises
   until the transfer,
-* keeps at most two local reads outstanding, from acceptance to response,
+* keeps at most two local reads outstanding, where a read stops being
+  outstanding at the edge at which its response is sampled and another
+  read may be accepted at that edge,
 * gives its outstanding reads different tags, because their responses may
   return in either order,
 * takes a response in any cycle,

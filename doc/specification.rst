@@ -209,8 +209,9 @@ line twice.
 2.6  Freedom from deadlock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slice keeps at most two local reads outstanding, from acceptance to
-response. With two snapshot entries, a read never waits for an entry. This
+The slice keeps at most two local reads outstanding (Insolation-AMO
+Interface, section 5). With two snapshot entries, a read never waits for
+an entry. This
 matters because a snapshot entry is freed only by its home line, and the
 home line may wait for this block's answer to a probe. A probe accepted
 behind a read that waited for an entry would close a cycle of waits.
