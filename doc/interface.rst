@@ -324,7 +324,9 @@ Read-merge latency     at most 8 cycles (3 to 5 planned), from the edge
 Initialisation         256 cycles of ``core_clk`` after the core domain
                        leaves reset, 128 in ``amo_half``
 Core register access   at most 16 cycles of ``apb_pclk`` while the core
-                       is active (about six planned)
+                       is active (about six planned), from the setup
+                       phase to the edge at which ``apb_pready`` is
+                       sampled high
 =====================  ==================================================
 
 The update rate and the read-merge latency are the specification's limits. A
