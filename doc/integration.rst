@@ -214,8 +214,8 @@ At power-up the top must do the following:
    ``south_req_ready`` and ``north_probe_ready`` rise one edge after them
    (Insolation-AMO Interface, section 9.1).
 4. Have the coherence agent grant its credits when ``north_link_up`` rises,
-   at least three and at most eight outstanding (Insolation-AMO
-   Specification, section 12.3.5). The block's credit count starts at zero.
+   within the limits of the Insolation-AMO Interface, section 5. The
+   block's credit count starts at zero.
 5. Access core registers over APB only once ``STATUS`` bit 0 reads 1. Before
    that such an access ends with ``apb_pslverr`` and has no effect, while
    ``ID`` and ``STATUS`` answer from the first cycle after the APB reset.

@@ -363,8 +363,10 @@ The coherence agent:
   and treats the block's outstanding probes as answered without data,
 * grants its credits when ``north_link_up`` rises, with at most eight
   outstanding,
-* takes each message and returns its credit without waiting for a home
-  line, a probe answer or a message of another block,
+* takes each message and returns its credit without waiting for a probe
+  answer or a message of another block, except that it may keep a
+  READ_HOME's credit until it sends the home line, and then grants at
+  least three credits,
 * handles the messages of one line in the order in which they arrive,
 * answers each READ_HOME with one home line that carries its snapshot
   index, in a later cycle than the READ_HOME,

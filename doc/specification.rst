@@ -218,10 +218,12 @@ behind a read that waited for an entry would close a cycle of waits.
 
 With the south rule, a slot waits only for an eviction-buffer entry or room
 in the FIFO, and both are freed by messages leaving, which needs only
-credits. The agent takes each message and returns its credit without
-waiting for a home line or a probe answer. A home line waits at most for
-probe answers, and these need only credits too. No wait therefore depends
-on itself.
+credits. The agent returns each credit without waiting for a probe answer,
+and keeps back only the credits of READ_HOMEs, at most two, until it sends
+their home lines. With the three credits or more that it then grants
+(Insolation-AMO Interface, section 5), one credit is always free to
+return. A home line waits at most for probe answers, and these need only
+credits too. No wait therefore depends on itself.
 
 2.7  Errors
 ~~~~~~~~~~~
@@ -1308,10 +1310,10 @@ the agent model of the testbench and the reference model follow them.
   EVICT or PROBE_ACK that follows its READ_HOME, when the agent merges that
   message first. Either result is correct. A slice that needs a read to exclude
   its own later updates must not send them while the read is outstanding.
-* The agent keeps a READ_HOME's credit until it sends the home line. It must
-  then grant at least three credits, one more than the two reads that can be
-  outstanding, or two blocks that both read twice deadlock. The eight credits
-  of this specification meet this.
+* The agent keeps a READ_HOME's credit until it sends the home line, and
+  then grants at least three credits (Insolation-AMO Interface, section 5).
+  Three is one more than the two reads that can be outstanding, and with
+  fewer, two blocks that both read twice deadlock.
 * At a core reset the agent still handles what it received while the link was
   up. It merges EVICT and PROBE_ACK data, a received PROBE_ACK answers its
   probe, and READ_HOMEs are dropped with their home lines. A probe without a
