@@ -368,6 +368,12 @@ exceptions with ``-through`` or ``-to``. They lack the bounds on the clock
 crossings and may be tighter than the block. Shift timing at the top
 needs the netlist, a SPEF and ``amo_shift.sdc``.
 
+The mode SDCs, and with them their copies among the views, source the SDC
+helper of the sign-off command by its installed path
+(``/opt/signoff/sdc.tcl``) for the budgets counted from the mean clock
+arrival. They therefore read only where the ``signoff`` command is
+installed.
+
 ``make check-views`` holds each folder to its database with
 ``scripts/check_views``. The LEF must match the DEF in size and in the name,
 layer, edge, shape and direction of every pin, the Liberty and SPEF files
