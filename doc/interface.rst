@@ -776,8 +776,9 @@ the core only once the acknowledge of the abandoned one is low, so a stale
 acknowledge cannot end a new access. The synchroniser of the core-active
 flag has no reset, so an APB reset alone leaves the synchronised flag as it
 was, and ``STATUS`` reads the core-active flag from the first access. An
-access in the first cycle after the reset is handled normally. A read of ``ID`` whose setup phase is at the first edge after the
-release has three wait states, since the APB side acts from edge L+1.
+access in the first cycle after the reset is handled normally. A read of
+``ID`` whose setup phase is at the first edge after the release has three
+wait states, since the APB side acts from edge L+1.
 
 9.3  Resets with test_mode high
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

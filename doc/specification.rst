@@ -211,10 +211,10 @@ line twice.
 
 The slice keeps at most two local reads outstanding (Insolation-AMO
 Interface, section 5). With two snapshot entries, a read never waits for
-an entry. This
-matters because a snapshot entry is freed only by its home line, and the
-home line may wait for this block's answer to a probe. A probe accepted
-behind a read that waited for an entry would close a cycle of waits.
+an entry. This matters because a snapshot entry is freed only by its home
+line, and the home line may wait for this block's answer to a probe. A
+probe accepted behind a read that waited for an entry would close a cycle
+of waits.
 
 With the south rule, a slot waits only for an eviction-buffer entry or room
 in the FIFO, and both are freed by messages leaving, which needs only
@@ -305,10 +305,10 @@ forces the domain's ready outputs low at once, and in the core domain the
 link-up outputs, ``south_rsp_valid`` and ``north_msg_valid`` as well, each
 output being its register gated by the timed reset. The extra register
 keeps the asynchronous assertion away from the outputs, where it would be
-an untimed path from a reset pin to a port. The timed reset register samples the
-synchroniser's output as it stood before the edge, so an assertion at the
-same instant as a rising edge clears the synchroniser at that edge and is
-taken by the timed reset at the next one. ``test_mode`` bypasses both
+an untimed path from a reset pin to a port. The timed reset register
+samples the synchroniser's output as it stood before the edge, so an
+assertion at the same instant as a rising edge clears the synchroniser at
+that edge and is taken by the timed reset at the next one. ``test_mode`` bypasses both
 synchronisers so that the tester controls reset, and a release then
 reaches the timed reset two edges earlier. What a reset of one domain
 alone does at the ports, on an edge and with ``test_mode`` high, is
