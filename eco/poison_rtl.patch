@@ -1,22 +1,36 @@
 --- a/rtl/amo.sv
 +++ b/rtl/amo.sv
-@@ -184,6 +184,7 @@
+@@ -184,6 +184,8 @@
    logic        presel_load;
    logic        presel_entry;
    logic        presel_snapshot;
 +  logic        presel_partial;
++  logic [7:0]  presel_sent;
    logic [3:0]  presel_op;
    logic        response_load;
    logic [7:0]  single_error;
-@@ -394,6 +395,7 @@
+@@ -394,6 +396,8 @@
      .presel_load         (presel_load),
      .presel_entry        (presel_entry),
      .presel_snapshot     (presel_snapshot),
 +    .presel_partial      (presel_partial),
++    .presel_sent         (presel_sent),
      .presel_op           (presel_op),
      .response_load       (response_load),
      .single_error        (single_error),
-@@ -532,6 +534,7 @@
+@@ -401,6 +405,11 @@
+     .north_home_valid    (north_home_valid),
+     .north_home_snap     (north_home_snap),
+     .north_home_included (north_home_included),
++    .north_msg_valid     (north_msg_valid),
++    .north_msg_type      (north_msg_type),
++    .north_msg_addr      (north_msg_addr),
++    .north_msg_snap      (north_msg_snap),
++    .north_msg_poison    (north_msg_poison),
+     .south_rsp_valid     (south_rsp_valid),
+     .south_rsp_tag       (south_rsp_tag),
+     .inject_data_arm     (inject_data_arm),
+@@ -532,6 +541,7 @@
      logic [63:0] data_rdata_way1;
      logic [63:0] data_wdata;
      logic [63:0] forward_word;
@@ -24,7 +38,7 @@
      logic [63:0] home_word [2];
  
      amo_clock_gate u_gate_column (
-@@ -590,6 +593,7 @@
+@@ -590,6 +600,7 @@
        .double_error     (double_error[w]),
        .forward_select   (forward_select[w]),
        .forward_word     (forward_word),
@@ -32,11 +46,12 @@
        .lane_prep        (lane_prep),
        .prep_merge       (prep_merge[w]),
        .prep_owner       (prep_owner[w]),
-@@ -618,25 +622,29 @@
+@@ -618,25 +629,30 @@
        .presel_load      (presel_load),
        .presel_entry     (presel_entry),
        .presel_snapshot  (presel_snapshot),
 +      .presel_partial   (presel_partial),
++      .presel_sent      (presel_sent[w]),
        .presel_op        (presel_op),
        .response_load    (response_load),
 -      .response_word    (south_rsp_line[64*w +: 64])
@@ -75,7 +90,7 @@
      );
    end
  
-@@ -707,10 +715,7 @@
+@@ -707,10 +723,7 @@
    // ======================================================================
    // Tied outputs
    // ======================================================================
@@ -97,11 +112,12 @@
  
    input  logic        lane_prep,
    input  logic        prep_merge,
-@@ -52,9 +53,11 @@
+@@ -52,9 +53,12 @@
    input  logic        presel_load,
    input  logic        presel_entry,
    input  logic        presel_snapshot,
 +  input  logic        presel_partial,
++  input  logic        presel_sent,
    input  logic [3:0]  presel_op,
    input  logic        response_load,
 -  output logic [63:0] response_word
@@ -110,7 +126,7 @@
  );
  
    // ======================================================================
-@@ -158,6 +161,9 @@
+@@ -158,6 +162,9 @@
  
    assign forward_word = forward_select ? write_word : corrected_word;
  
@@ -120,7 +136,7 @@
    // ======================================================================
    // Lane feed
    // ======================================================================
-@@ -249,10 +255,12 @@
+@@ -249,10 +256,12 @@
    // Snapshot entries
    // ======================================================================
    logic [63:0] snapshot_word [2];
@@ -133,7 +149,7 @@
  
      amo_clock_gate u_gate_snapshot (
        .clk         (clk),
-@@ -264,21 +272,31 @@
+@@ -264,21 +273,31 @@
      always_ff @(posedge snapshot_clock) begin
        if (reset) begin
          word <= 64'd0;
@@ -155,9 +171,9 @@
    // Preselected snapshot word. The identity stands in for a missing or
 -  // already included partial, so the lane returns the home word unchanged.
 +  // already included partial and for a poisoned word, so the lane returns
-+  // the home word unchanged. A poisoned word keeps its bit even when the
-+  // home line already includes the partial, because the agent leaves that
-+  // word out of its home copy.
++  // the home word unchanged. The agent leaves a poisoned word out of its
++  // home copy, so an included home line keeps the bit of a poisoned snapshot
++  // word and of every word sent poisoned after the READ_HOME.
    logic presel_clock;
 +  logic presel_merge;
 +  logic presel_poison;
@@ -166,7 +182,7 @@
  
    amo_clock_gate u_gate_presel (
      .clk         (clk),
-@@ -290,18 +308,22 @@
+@@ -290,18 +309,22 @@
    always_ff @(posedge presel_clock) begin
      if (reset) begin
        presel_word <= 64'd0;
@@ -179,7 +195,7 @@
      end
      else begin
        presel_word <= amo_identity(presel_op);
-+      presel_poison <= presel_partial & snapshot_poison[presel_entry];
++      presel_poison <= (presel_partial & snapshot_poison[presel_entry]) | presel_sent;
      end
    end
  
@@ -190,7 +206,7 @@
  
    amo_clock_gate u_gate_merge (
      .clk         (clk),
-@@ -313,9 +335,11 @@
+@@ -313,9 +336,11 @@
    always_ff @(posedge merge_clock) begin
      if (reset) begin
        merge_word <= 64'd0;
@@ -202,7 +218,7 @@
      end
    end
  
-@@ -332,9 +356,11 @@
+@@ -332,9 +357,11 @@
    always_ff @(posedge response_clock) begin
      if (reset) begin
        response_word <= 64'd0;
@@ -279,15 +295,28 @@
  
 --- a/rtl/amo_race.sv
 +++ b/rtl/amo_race.sv
-@@ -80,6 +80,7 @@
+@@ -80,6 +80,8 @@
    output logic        presel_load,
    output logic        presel_entry,
    output logic        presel_snapshot,
 +  output logic        presel_partial,
++  output logic [7:0]  presel_sent,
    output logic [3:0]  presel_op,
    output logic        response_load,
    input  logic [7:0]  single_error,
-@@ -544,6 +545,7 @@
+@@ -88,6 +90,11 @@
+   input  logic        north_home_valid,
+   input  logic        north_home_snap,
+   input  logic        north_home_included,
++  input  logic        north_msg_valid,
++  input  logic [1:0]  north_msg_type,
++  input  logic [41:0] north_msg_addr,
++  input  logic        north_msg_snap,
++  input  logic [7:0]  north_msg_poison,
+ 
+   output logic        south_rsp_valid,
+   output logic [3:0]  south_rsp_tag,
+@@ -544,6 +551,7 @@
    assign presel_load = select;
    assign presel_entry = select_entry;
    assign presel_snapshot = snap_partial[select_entry] & ~snap_included[select_entry];
@@ -295,3 +324,65 @@
    assign presel_op = snap_op[select_entry];
    assign response_load = result_pending;
  
+@@ -594,6 +602,61 @@
+   end
+ 
+   // ======================================================================
++  // Data messages while a read waits
++  // ======================================================================
++  // The agent builds an included home line without the words that an EVICT
++  // or PROBE_ACK of the line carried poisoned after the read's READ_HOME.
++  // Each entry keeps the line and those words, and the response poisons them.
++  logic [7:0] sent_poison [2];
++
++  for (genvar entry = 0; entry < 2; entry++) begin : g_sent
++    logic        home_here;
++    logic        read_slot;
++    logic        request_sent;
++    logic        data_sent;
++    logic        watching;
++    logic [41:0] line;
++    logic [7:0]  poison;
++
++    assign home_here = north_home_valid & (north_home_snap == 1'(entry));
++    assign read_slot = t0 & a_read & (a_snap == 1'(entry));
++    assign request_sent = north_msg_valid
++                        & (north_msg_type == MSG_READ_HOME)
++                        & (north_msg_snap == 1'(entry));
++    assign data_sent = north_msg_valid
++                     & ((north_msg_type == MSG_EVICT) | (north_msg_type == MSG_PROBE_ACK))
++                     & (north_msg_addr == line);
++
++    always_ff @(posedge clk) begin
++      if (reset) begin
++        watching <= 1'b0;
++        line <= 42'd0;
++        poison <= 8'd0;
++      end
++      else begin
++        if (read_slot) begin
++          line <= a_line;
++        end
++
++        if (request_sent) begin
++          watching <= 1'b1;
++          poison <= 8'd0;
++        end
++        else if (home_here) begin
++          watching <= 1'b0;
++        end
++        else if (watching && data_sent) begin
++          poison <= poison | north_msg_poison;
++        end
++      end
++    end
++
++    assign sent_poison[entry] = poison;
++  end
++
++  assign presel_sent = snap_included[select_entry] ? sent_poison[select_entry] : 8'd0;
++
++  // ======================================================================
+   // Response control
+   // ======================================================================
+   logic response_valid;

@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/amo_poison_pkg.sv
-@@ -0,0 +1,542 @@
+@@ -0,0 +1,782 @@
 +// ----------------------------------------------------------------------
 +// amo_poison_pkg.sv  Poisoned-word run of the amo testbench
 +// ----------------------------------------------------------------------
@@ -448,6 +448,244 @@
 +      expect_uncorrected(2, where);
 +    endtask
 +
++    // The snapshot holds word w clean, either forwarded from the update in
++    // the slot ahead or read before the update that upsets it, and the line
++    // then goes home with word w poisoned by a PROBE_ACK or an EVICT. The
++    // included home line lacks that word, so the response must poison it.
++    // With queued set, the credits are spent first, so the READ_HOME and the
++    // data message wait in the FIFO and leave in consecutive cycles. Whether a
++    // slot forwards is then free, so the word is upset after the read, and an
++    // update of another set stands between that upset and the next slot of
++    // the line.
++    task included_after_poisoned_send(int set, int w, int entry, bit upset_later, int route, bit queued = 1'b0);
++      string         how;
++      string         where;
++      int            first;
++      int            sent;
++      line_address_t line;
++      read_record    read;
++
++      line = bench.line_of(set, 1);
++      case (route)
++        0:       how = "PROBE_ACK";
++        1:       how = "EVICT on a conflict miss";
++        default: how = "EVICT on an operator change";
++      endcase
++      where = $sformatf("word %0d of line %h %s in snapshot %0d, sent home poisoned by %s%s", w, line,
++                        upset_later ? "upset after the read" : "forwarded clean", entry, how,
++                        queued ? " right behind the READ_HOME" : "");
++      bench.clear_error_counters();
++      bench.issue_update(line, (w + 1) % WORDS, 1'b0, 4'd0, 64'd7);
++      bench.wait_quiet(where);
++
++      env.agent.home_rule = HOME_MERGED_FIRST;
++      env.agent.hold_home = 1'b1;
++      first = env.read_log.size();
++      sent  = bench.data_seen(line);
++      if (entry == 1) begin
++        bench.issue_read(bench.line_of(set + 16, 1));
++        bench.wait_reads(1);
++      end
++      if (queued)
++        bench.use_credits();
++      if (upset_later) begin
++        bench.issue_read(line);
++        if (queued)
++          bench.wait_accepted();
++        else
++          bench.wait_reads(entry + 1);
++        bench.write_inject(double_error_in(w));
++        bench.issue_update(line, w, 1'b0, 4'd0, 64'h10F);
++        if (queued)
++          bench.issue_update(bench.line_of(set + 32, 1), 0, 1'b0, 4'd0, 64'd1);
++      end else begin
++        bench.write_inject(double_error_in(w));
++        bench.issue_update(line, w, 1'b0, 4'd0, 64'h10F);
++        bench.issue_read(line);
++        bench.wait_reads(entry + 1);
++      end
++      bench.wait_accepted();
++      bench.cycles(8);
++
++      case (route)
++        0: bench.issue_probe(line);
++        1: begin
++          bench.issue_update(bench.line_of(set, 2), 0, 1'b0, 4'd0, 64'd1);
++          bench.issue_update(bench.line_of(set, 3), 0, 1'b0, 4'd0, 64'd1);
++        end
++        default: bench.issue_update(line, (w + 2) % WORDS, 1'b0, 4'd2, 64'd1);
++      endcase
++      if (queued) begin
++        bench.wait_accepted();
++        bench.cycles(20);
++        env.agent.withhold = 1'b0;
++      end
++      bench.wait_data(line, sent + 1, where);
++      expect_data_poison(line, 8'(1 << w), where);
++      bench.release_homes();
++      bench.wait_quiet(where);
++      env.agent.home_rule = HOME_RANDOM;
++
++      read = bench.logged_read(first + entry, where);
++      if (read != null) begin
++        if (read.snap != entry)
++          env.fail($sformatf("%s: the read took snapshot %0d", where, read.snap));
++        if (!read.home_included)
++          env.fail($sformatf("%s: the agent answered with north_home_included low", where));
++        if (read.poison != 8'd0)
++          env.fail($sformatf("%s: the snapshot read word %0d poisoned, the case needs it clean", where, w));
++      end
++      expect_response(read, 8'(1 << w), read == null ? '0 : read.home_line, where);
++      expect_uncorrected(1, where);
++    endtask
++
++    // Each way of sending the line home, through both snapshot entries and
++    // with the word clean in the snapshot for either reason, over all columns
++    task included_after_poisoned_sends();
++      int number;
++      number = 0;
++      for (int route = 0; route < 3; route++)
++        for (int entry = 0; entry < 2; entry++)
++          for (int upset_later = 0; upset_later < 2; upset_later++) begin
++            included_after_poisoned_send(80 + number, (3 * number + 1) % WORDS, entry, 1'(upset_later), route);
++            number++;
++          end
++      for (int route = 0; route < 2; route++)
++        for (int entry = 0; entry < 2; entry++) begin
++          included_after_poisoned_send(80 + number, (3 * number + 1) % WORDS, entry, 1'b1, route, 1'b1);
++          number++;
++        end
++    endtask
++
++    // The edges of that rule: a poisoned message of another line, an agent
++    // that answers with north_home_included low, and a clean message of the
++    // line after its poisoned one
++    task poisoned_send_rules(int set);
++      string         where;
++      int            first;
++      int            sent;
++      line_address_t line;
++      line_address_t other;
++      line_t         expected;
++      read_record    read;
++
++      line  = bench.line_of(set, 1);
++      other = bench.line_of(set + 1, 1);
++      where = $sformatf("word 3 of line %h sent home poisoned while the read of line %h waits", other, line);
++      bench.clear_error_counters();
++      bench.issue_update(line, 0, 1'b0, 4'd0, 64'd7);
++      plant_double_error(other, 3, 64'd5, where);
++      env.agent.home_rule = HOME_MERGED_FIRST;
++      env.agent.hold_home = 1'b1;
++      first = env.read_log.size();
++      sent  = bench.data_seen(line);
++      bench.issue_read(line);
++      bench.wait_reads(1);
++      bench.issue_probe(other);
++      bench.issue_probe(line, 4);
++      bench.wait_data(line, sent + 1, where);
++      expect_data_poison(other, 8'h08, where);
++      expect_data_poison(line, 8'h00, where);
++      bench.release_homes();
++      bench.wait_quiet(where);
++      read = bench.logged_read(first, where);
++      if (read != null && !read.home_included)
++        env.fail($sformatf("%s: the agent answered with north_home_included low", where));
++      expect_response(read, 8'h00, env.agent.memory_line(line), where);
++      expect_uncorrected(1, where);
++
++      line  = bench.line_of(set + 2, 1);
++      where = $sformatf("word 6 of line %h sent home poisoned while the read waits, north_home_included low", line);
++      bench.clear_error_counters();
++      bench.issue_update(line, 0, 1'b0, 4'd0, 64'd7);
++      bench.wait_quiet(where);
++      env.agent.home_rule = HOME_IN_ORDER;
++      env.agent.hold_home = 1'b1;
++      first = env.read_log.size();
++      sent  = bench.data_seen(line);
++      bench.issue_read(line);
++      bench.wait_reads(1);
++      bench.write_inject(double_error_in(6));
++      bench.issue_update(line, 6, 1'b0, 4'd0, 64'h10F);
++      bench.wait_accepted();
++      bench.cycles(8);
++      bench.issue_probe(line);
++      bench.wait_data(line, sent + 1, where);
++      expect_data_poison(line, 8'h40, where);
++      bench.release_homes();
++      bench.wait_quiet(where);
++      read = bench.logged_read(first, where);
++      if (read != null) begin
++        if (read.home_included)
++          env.fail($sformatf("%s: the agent answered with north_home_included high", where));
++        expected = read.home_line;
++        expected[64*0 +: 64] = word_of(read.home_line, 0) + 64'd7;
++        expect_response(read, 8'h00, expected, where);
++      end
++      expect_uncorrected(1, where);
++
++      line  = bench.line_of(set + 4, 1);
++      where = $sformatf("read of line %h misses, word 1 then allocated and sent home poisoned, north_home_included low",
++                        line);
++      bench.clear_error_counters();
++      env.agent.home_rule = HOME_IN_ORDER;
++      env.agent.hold_home = 1'b1;
++      first = env.read_log.size();
++      sent  = bench.data_seen(line);
++      bench.issue_read(line);
++      bench.wait_reads(1);
++      bench.write_inject(double_error_in(1));
++      bench.issue_update(line, 1, 1'b0, 4'd0, 64'h10F);
++      bench.wait_accepted();
++      bench.cycles(8);
++      bench.issue_probe(line);
++      bench.wait_data(line, sent + 1, where);
++      expect_data_poison(line, 8'h02, where);
++      bench.release_homes();
++      bench.wait_quiet(where);
++      read = bench.logged_read(first, where);
++      if (read != null) begin
++        if (read.home_included || read.has_partial)
++          env.fail($sformatf("%s: included %0d, partial %0d, the case needs both low", where, read.home_included,
++                             read.has_partial));
++        expect_response(read, 8'h00, read.home_line, where);
++      end
++      expect_uncorrected(1, where);
++
++      line  = bench.line_of(set + 3, 1);
++      where = $sformatf("word 2 of line %h sent home poisoned and then clean while the read waits", line);
++      bench.clear_error_counters();
++      bench.issue_update(line, 0, 1'b0, 4'd0, 64'd7);
++      bench.wait_quiet(where);
++      env.agent.home_rule = HOME_MERGED_FIRST;
++      env.agent.hold_home = 1'b1;
++      first = env.read_log.size();
++      sent  = bench.data_seen(line);
++      bench.issue_read(line);
++      bench.wait_reads(1);
++      bench.write_inject(double_error_in(2));
++      bench.issue_update(line, 2, 1'b0, 4'd0, 64'h10F);
++      bench.wait_accepted();
++      bench.cycles(8);
++      bench.issue_probe(line);
++      bench.wait_data(line, sent + 1, where);
++      expect_data_poison(line, 8'h04, where);
++      bench.issue_update(line, 5, 1'b0, 4'd0, 64'd3);
++      bench.wait_accepted();
++      bench.cycles(8);
++      bench.issue_probe(line);
++      bench.wait_data(line, sent + 2, where);
++      expect_data_poison(line, 8'h00, where);
++      bench.release_homes();
++      bench.wait_quiet(where);
++      env.agent.home_rule = HOME_RANDOM;
++      read = bench.logged_read(first, where);
++      if (read != null && !read.home_included)
++        env.fail($sformatf("%s: the agent answered with north_home_included low", where));
++      expect_response(read, 8'h04, env.agent.memory_line(line), where);
++      expect_uncorrected(1, where);
++    endtask
++
 +    // ----------------------------------------------------------------------
 +    // Core reset
 +    // ----------------------------------------------------------------------
@@ -535,6 +773,8 @@
 +      forwarded_over_error(bench.line_of(45, 1), 1'b1);
 +      included_after_probe(bench.line_of(46, 1));
 +      included_folded(bench.line_of(47, 1));
++      included_after_poisoned_sends();
++      poisoned_send_rules(50);
 +
 +      bench.conserve("poison");
 +      bench.check_registers("poison");
@@ -570,8 +810,11 @@
      line_t         golden;
      bit            golden_known;
  
-@@ -176,11 +187,13 @@
+@@ -174,13 +185,16 @@
+     int            snap;
+     bit            home_sent;
      bit            home_included;
++    bit [7:0]      later_poison;
      line_t         home_line;
      line_t         expected;
 +    bit [7:0]      expected_poison;
@@ -584,7 +827,7 @@
      longint        response_cycle;
  
      function new(int number_in);
-@@ -191,6 +204,7 @@
+@@ -191,6 +205,7 @@
        has_partial   = 1'b0;
        op            = 4'd0;
        snapshot      = '0;
@@ -592,13 +835,14 @@
        golden        = '0;
        golden_known  = 1'b0;
        snap          = -1;
-@@ -200,9 +214,11 @@
+@@ -200,9 +215,12 @@
        expected      = '0;
        home_cycle    = 0;
  
 -      responded      = 1'b0;
 -      response_line  = '0;
 -      response_cycle = 0;
++      later_poison    = 8'd0;
 +      expected_poison = 8'd0;
 +      responded       = 1'b0;
 +      response_line   = '0;
@@ -607,7 +851,7 @@
      endfunction
    endclass
  
-@@ -211,14 +227,17 @@
+@@ -211,14 +229,17 @@
      line_address_t address;
      bit [3:0]      op;
      line_t         line;
@@ -626,7 +870,7 @@
      endfunction
    endclass
  
-@@ -238,6 +257,7 @@
+@@ -238,6 +259,7 @@
      word_t         data_error [SETS][WAYS][WORDS];
      bit [7:0]      check_error[SETS][WAYS][WORDS];
      bit            nru        [SETS];
@@ -634,7 +878,7 @@
  
      // Registers
      int            corrected;
-@@ -466,9 +486,11 @@
+@@ -466,9 +488,11 @@
        next_adjacent = 1'b0;
      endfunction
  
@@ -647,7 +891,7 @@
        for (int w = 0; w < WORDS; w++) begin
          if (bypass[w]) begin
            result[64*w +: 64] = data[set][way][w];
-@@ -481,6 +503,7 @@
+@@ -481,6 +505,7 @@
            end
            FAULT_DOUBLE: begin
              count_uncorrected();
@@ -655,7 +899,7 @@
              result[64*w +: 64] = data[set][way][w] ^ data_error[set][way][w];
            end
            default: result[64*w +: 64] = data[set][way][w];
-@@ -509,16 +532,17 @@
+@@ -509,16 +534,17 @@
        inject_tag           = 1'b0;
      endfunction
  
@@ -676,7 +920,7 @@
      endfunction
  
      function void allocate(int set, int way, bit [33:0] line_tag, bit [3:0] line_op, int w, bit half, word_t operand);
-@@ -615,6 +639,7 @@
+@@ -615,6 +641,7 @@
          record.has_partial = 1'b1;
          record.op          = op[set][hit];
          record.snapshot    = read_line(set, hit, forwarded(set, hit));
@@ -684,7 +928,7 @@
          nru[set]           = (hit == 0);
        end
        slot_done(set, (hit >= 0) ? hit : 0, 8'd0);
-@@ -623,13 +648,15 @@
+@@ -623,13 +650,15 @@
      endfunction
  
      function void probe(line_address_t line);
@@ -713,16 +957,18 @@
  
    // ----------------------------------------------------------------------
    // Clocks, resets and ports
-@@ -807,6 +808,19 @@
+@@ -807,6 +808,21 @@
    endtask
  
    // ----------------------------------------------------------------------
 +  // Run poison
 +  // ----------------------------------------------------------------------
 +
-+  // The run's last case needs a core reset, which only the module drives
++  // The run's last case needs a core reset, which only the module drives.
++  // The run is longer than the default watchdog allows.
 +  task automatic test_poison();
 +    poison_sequencer poison;
++    watchdog_cycles = 20000;
 +    poison = new(sequencer);
 +    poison.run();
 +    core_reset(0.45, 3);
@@ -733,7 +979,7 @@
    // Run selection
    // ----------------------------------------------------------------------
  
-@@ -825,6 +839,7 @@
+@@ -825,6 +841,7 @@
        "directed":        sequencer.test_directed();
        "upsets":          sequencer.test_upsets();
        "counterexamples": sequencer.test_counterexamples();
@@ -761,7 +1007,7 @@
        pending_home entry;
        bit          keep_credit;
  
-@@ -454,8 +456,9 @@
+@@ -454,11 +456,14 @@
        case (kind)
          2'd0, 2'd1: begin
            data_taken[address] = line;
@@ -770,9 +1016,16 @@
 -          memory[address] = merge_line(op, memory_line(address), line);
 +          memory[address] = merge_clean(op, memory_line(address), line, poison);
            foreach (pending[i])
-             if (pending[i].read.line_address == address)
-               pending[i].later_partial = 1'b1;
-@@ -563,7 +566,7 @@
+-            if (pending[i].read.line_address == address)
+-              pending[i].later_partial = 1'b1;
++            if (pending[i].read.line_address == address) begin
++              pending[i].later_partial      = 1'b1;
++              pending[i].read.later_poison |= poison;
++            end
+         end
+         2'd3: begin
+           if (read != null) begin
+@@ -563,7 +568,7 @@
              read.golden_known = 1'b0;
              included_later++;
            end else if (read.home_included && read.has_partial) begin
@@ -781,17 +1034,21 @@
              included_folded++;
            end else begin
              read.home_line = entry.base;
-@@ -571,7 +574,8 @@
+@@ -571,7 +576,12 @@
            if (read.home_included || !read.has_partial)
              read.expected = read.home_line;
            else
 -            read.expected = merge_line(read.op, read.home_line, read.snapshot);
 +            read.expected = merge_clean(read.op, read.home_line, read.snapshot, read.poison);
++          // A word that went home poisoned after the READ_HOME is missing from
++          // an included home line, so it keeps its bit
 +          read.expected_poison = read.has_partial ? read.poison : 8'd0;
++          if (read.home_included)
++            read.expected_poison |= read.later_poison;
            home_valid    = 1'b1;
            home_snap     = 1'(read.snap);
            home_included = read.home_included;
-@@ -732,6 +736,7 @@
+@@ -732,6 +742,7 @@
      int              quiet_merges;
      int              longest_quiet_merge;
      int              longest_merge;
@@ -799,7 +1056,7 @@
  
      function new(int seed);
        report                = new();
-@@ -823,7 +828,8 @@
+@@ -823,7 +834,8 @@
        where = $sformatf("%s for line %h", message_name(pins.north_msg_type), pins.north_msg_addr);
        if (model.expected.size() == 0) begin
          fail($sformatf("%s arrived, but the model expects no message", where));
@@ -809,7 +1066,7 @@
          return;
        end
        expect_message = model.expected.pop_front();
-@@ -839,7 +845,11 @@
+@@ -839,7 +851,11 @@
                           line_difference(pins.north_msg_line, expect_message.line)));
          if (pins.north_msg_snap != 1'b0)
            fail($sformatf("%s: north_msg_snap is 1, must be 0", where));
@@ -821,7 +1078,7 @@
          if (pins.north_msg_op != 4'd0)
            fail($sformatf("%s: north_msg_op %0d, must be 0", where, pins.north_msg_op));
          if (pins.north_msg_line != '0)
-@@ -849,7 +859,7 @@
+@@ -849,7 +865,7 @@
        end
  
        agent.take(pins.north_msg_type, pins.north_msg_addr, pins.north_msg_op, pins.north_msg_line, pins.north_msg_snap,
@@ -830,7 +1087,7 @@
      endfunction
  
      function void check_response(pins_t pins);
-@@ -871,6 +881,9 @@
+@@ -871,6 +887,9 @@
          else if (read.golden_known && pins.south_rsp_line != read.golden)
            fail($sformatf("response to the read of line %h (tag %0d) differs from the accumulated updates:%s",
                           read.line_address, read.tag, line_difference(pins.south_rsp_line, read.golden)));
@@ -840,7 +1097,7 @@
  
          latency = int'(cycle - read.home_cycle);
          merges++;
-@@ -885,9 +898,10 @@
+@@ -885,9 +904,10 @@
                             read.line_address, latency, MERGE_LIMIT));
          end
        end
@@ -854,7 +1111,7 @@
        slice.responses++;
        slice.remove(read);
        if (read.snap >= 0 && agent.snap_owner[read.snap] == read)
-@@ -904,6 +918,7 @@
+@@ -904,6 +924,7 @@
  
        cycle++;
        report.cycle = cycle;
@@ -862,7 +1119,7 @@
  
        if (pins.reset_now)
          cycles_since_release = 0;
-@@ -994,11 +1009,8 @@
+@@ -994,11 +1015,8 @@
        if (pins.north_msg_valid) begin
          if (!pins.north_link_up)
            fail($sformatf("%s for line %h while north_link_up is low", message_name(pins.north_msg_type), pins.north_msg_addr));
@@ -875,7 +1132,7 @@
        end
  
        // Home line and credit driven at this edge
-@@ -1018,11 +1030,8 @@
+@@ -1018,11 +1036,8 @@
        if (pins.south_rsp_valid) begin
          if (!pins.south_link_up)
            fail($sformatf("south_rsp_valid (tag %0d) while south_link_up is low", pins.south_rsp_tag));
