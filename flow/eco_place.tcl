@@ -50,6 +50,128 @@ remove_fillers
 source tools/eco_netlist.tcl
 
 # ----------------------------------------------------------------------
+# Clock pins of the new flops
+# ----------------------------------------------------------------------
+# The netlist change joins a new flop to any net of its clock tree, often a
+# trunk or a leaf that feeds clock gates, which reach it 50 to 90 ps before
+# the leaves of the registers and break the port-register skew. Each new flop
+# goes to the nearest leaf of the same tree that already clocks frozen flops.
+# The frozen leaf buffers have no drive to spare, so the new flops of a leaf
+# hang on a twin of its buffer, driven from the same net, up to 24 a twin.
+proc is_flop {inst} {
+    return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc is_clock_buffer {inst} {
+    return [string match clkbuf_* [$inst getName]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc clock_root {net} {
+    set driver [net_driver $net]
+    while {$driver ne "NULL" && [is_clock_buffer $driver]} {
+        set net [[$driver findITerm A] getNet]
+        set driver [net_driver $net]
+    }
+    return $net
+}
+
+proc register_leaves {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        set below {}
+        set frozen_flops 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[is_clock_buffer $inst]} {
+                lappend below [[$inst findITerm Y] getNet]
+            } elseif {[is_flop $inst] && [dict exists $::frozen_cells [$inst getName]]} {
+                incr frozen_flops
+            }
+        }
+        if {[llength $below] == 0 && $frozen_flops > 0} {
+            lappend leaves $net
+        }
+        lappend pending {*}$below
+    }
+    return $leaves
+}
+
+set leaf_flops [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_cells [$inst getName]] || ![is_flop $inst]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaves [register_leaves [clock_root [$clock_pin getNet]]]
+    if {[lsearch -exact $leaves [$clock_pin getNet]] >= 0} {
+        continue
+    }
+    if {[llength $leaves] == 0} {
+        error "the clock tree of [$inst getName] has no leaf with frozen flops"
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+        lassign [[net_driver $leaf] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $leaf]
+        }
+    }
+    dict lappend leaf_flops [[lindex $best 1] getName] $inst
+}
+
+set twins 0
+set moved_clock_pins 0
+dict for {leaf_name flops} $leaf_flops {
+    set leaf [$block findNet $leaf_name]
+    set buffer [net_driver $leaf]
+    if {$buffer eq "NULL" || ![is_clock_buffer $buffer]} {
+        error "leaf $leaf_name of the new flops [lindex $flops 0] and others is not driven by a clock buffer"
+    }
+    set parent [[$buffer findITerm A] getNet]
+    for {set first 0} {$first < [llength $flops]} {incr first 24} {
+        set group [lrange $flops $first [expr {$first + 23}]]
+        set sum_x 0
+        set sum_y 0
+        foreach inst $group {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        incr twins
+        set twin [odb::dbInst_create $block [$buffer getMaster] clkbuf_eco_$twins]
+        set net [odb::dbNet_create $block clknet_eco_$twins]
+        $net setSigType CLOCK
+        [$twin findITerm A] connect $parent
+        [$twin findITerm Y] connect $net
+        $twin setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $twin setPlacementStatus PLACED
+        foreach inst $group {
+            set clock_pin [$inst findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $net
+            incr moved_clock_pins
+        }
+    }
+}
+puts "new flops on twins of their leaf buffers: $moved_clock_pins flops, $twins buffers"
+
+# ----------------------------------------------------------------------
 # Legal places for the new cells
 # ----------------------------------------------------------------------
 # Every frozen cell is locked, so that legalisation moves only the new ones.
