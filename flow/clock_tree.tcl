@@ -6,6 +6,7 @@ source flow/settings.tcl
 source flow/common.tcl
 
 open_stage_corners place
+hold_spares
 read_timing
 set block [ord::get_db_block]
 file mkdir $build_dir/cts
@@ -231,5 +232,6 @@ report_design_area
 report_cell_usage
 utl::teeFileEnd
 
+release_spares
 save_stage cts
 write_verilog -remove_cells $tap_cell $build_dir/cts/$design.v

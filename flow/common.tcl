@@ -171,3 +171,28 @@ proc report_hold_endpoints {file limit} {
     close $channel
     puts "[llength $paths] hold endpoints under $limit ps written to $file"
 }
+
+# ----------------------------------------------------------------------
+# Spare cells after the detail placement
+# ----------------------------------------------------------------------
+
+# Spare cells keep the places that the detail placement gave them. Otherwise
+# repair moves cells off the sagging rails and legalisation makes room for
+# the tree's buffers, and a spare flop passes the 6 um that its group may
+# spread from the grid point. The stages after placement hold them firm and
+# save them placed.
+proc hold_spares {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+
+proc release_spares {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}

@@ -19,7 +19,9 @@ estimate_parasitics -placement
 repair_design
 
 detailed_placement
+hold_spares
 improve_placement
+release_spares
 check_placement
 
 global_connect

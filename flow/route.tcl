@@ -6,6 +6,7 @@ source flow/settings.tcl
 source flow/common.tcl
 
 open_stage_corners cts
+hold_spares
 set ::clock_tree_built 1
 read_timing
 set block [ord::get_db_block]
@@ -189,6 +190,7 @@ check_placement
 check_supplies
 
 # The extraction below drops the router's patches, so the database is saved first.
+release_spares
 save_stage route
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $build_dir/route/$design.v
 

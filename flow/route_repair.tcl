@@ -7,6 +7,7 @@ source flow/common.tcl
 
 # Wires first, so that the port budgets count from the mean arrival on them
 open_stage_corners route
+hold_spares
 read_spef $build_dir/route/$design.spef
 set ::clock_tree_built 1
 read_timing
@@ -73,6 +74,7 @@ if {$setup_slack < 0 || $hold_slack < $routed_hold_floor} {
 }
 
 # The extraction below drops the router's patches, so the database is saved first.
+release_spares
 save_stage repair
 
 # ----------------------------------------------------------------------
