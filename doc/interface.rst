@@ -454,7 +454,10 @@ with ``north_home_included`` high, the response is the home line unchanged.
 It then contains all updates accepted before the read, and also the later
 ones that the included partial line carried. With the ECO database a word
 of the snapshot that was read with a double error is poisoned in both
-cases (section 8.1).
+cases. With ``north_home_included`` high, so is every word that the block
+sent poisoned in an EVICT or PROBE_ACK with data of the line after the
+READ_HOME and before the home line, because the agent left that word out
+of the home line (section 8.1).
 
 6.8  Home lines in consecutive cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -626,14 +629,19 @@ double error in a snapshot word,               home word combined with the   hom
 ``north_home_included`` low                    raw bits, poison bit low      combined, poison bit high
 double error in a snapshot word,               home word, poison bit low     home word, poison bit high
 ``north_home_included`` high
+word sent poisoned in an EVICT or PROBE_ACK    home word, poison bit low     home word, poison bit high
+of the line after the read's READ_HOME and
+before its home line,
+``north_home_included`` high
 other words of those lines                     sections 4 and 6,             the same
                                                poison bits low
 double error met by an update                  operand dropped, word and     the same
                                                check bits unchanged
 single error                                   corrected word, poison low    the same
-word forwarded from the operation ahead        written word, poison low      the same
-(section 8.2)
-read that misses                               home line, poison low         the same
+word forwarded from the operation ahead        written word, poison low      the same, unless the row on words
+(section 8.2)                                                                sent after the READ_HOME applies
+read that misses                               home line, poison low         the same, unless the row on words
+                                                                             sent after the READ_HOME applies
 PROBE_ACK without data, READ_HOME              zero line, poison low         the same
 cycle without ``south_rsp_valid`` or           poison outputs low            free, except after a core reset
 ``north_msg_valid``
@@ -642,17 +650,21 @@ core reset                                     poison outputs low            poi
 word with its poison bit set, at the agent     does not occur                not merged into the home copy, held
                                                                              as poisoned by the agent (section 5)
 later home line for such a word                home word with the merged     the agent's choice, merged by the
-                                               raw bits                      block as any home word
+                                               raw bits                      block as any home word, unless the
+                                                                             row on words sent after the
+                                                                             READ_HOME applies
 =============================================  ============================  ====================================
 
 ``ECC_UNCORR`` and ``ERR_STICKY`` bit 1 count each word read with a double
 error in both databases, and a poison bit adds no count.
 
-The home line has no poison input. A word that the block sent out poisoned
-and that the agent keeps poisoned is therefore returned by a later home line
-without its bit, and the block cannot mark it. The poison of such a word
-must reach the slice by a path outside the block. This is a known limit of
-the ECO database.
+The home line has no poison input. The block marks a word that it sent
+poisoned only in the response to a read whose READ_HOME the message
+followed, and only when that home line is included. A word that the block
+sent poisoned before a read's READ_HOME, and that the agent keeps
+poisoned, is returned by that read's home line without its bit. The poison
+of such a word must reach the slice by a path outside the block. This is a
+known limit of the ECO database.
 
 8.2  Forwarded words
 ~~~~~~~~~~~~~~~~~~~~

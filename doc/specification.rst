@@ -730,8 +730,10 @@ Register                Module                Width  Count  Clock gate          
 Total                                                64
 ======================  ====================  =====  =====  ===================  ========================
 
-The change adds 64 flops. The other registers that hold a word gain no bit,
-for the reasons below.
+These are 64 flops. The race controller adds 102 more, which follow the
+data messages that leave while a read waits (section 11.2), so the change
+adds 166 flops. The other registers that hold a word gain no bit, for the
+reasons below.
 
 ====================  ====================  ==============================================
 Register              Module                Reason
@@ -768,19 +770,42 @@ Register            Load enable            Poison loaded
 snapshot entry e    ``snapshot_load[e]``   column poison, edge s+3 of a read hit
 eviction entry e    ``evict_load[e]``      column poison, edge s+3 of an eviction or probe hit
 preselect           ``presel_load``        poison of the selected entry while the entry holds
-                                           a partial line, included or not, else 0
+                                           a partial line, included or not, else 0, and with
+                                           an included home line ORed with ``presel_sent``
 merge result        ``merge_load``         preselect poison
 response            ``response_load``      merge result poison
 outbound            ``outbound_load``      poison of the message's eviction entry for EVICT and
                                            PROBE_ACK with data, else 0
 ==================  =====================  ====================================================
 
-The race controller gives the preselect one more signal for this,
-``presel_partial``, which is high while the selected entry holds a partial
-line. The existing ``presel_snapshot`` is also low for an included home
-line, and the preselect must keep the bit in that case (section 11.4). The
+The race controller gives the preselect two more signals for this.
+``presel_partial`` is high while the selected entry holds a partial line.
+The existing ``presel_snapshot`` is also low for an included home line,
+and the preselect must keep the bit in that case (section 11.4). The
 snapshot entry of a read that missed keeps stale words and bits, which the
 preselect ignores because the entry holds no partial line.
+``presel_sent`` carries, for an included home line, the bits of the words
+that left the block poisoned while the read waited, and is 0 otherwise.
+
+For each snapshot entry e the race controller watches the north port with
+the registers below (``g_sent[e]`` in ``amo_race``, on the control clock).
+A message counts when it is sampled after the entry's READ_HOME and before
+its home line. One sampled at the edge of the home line does not count,
+because the agent built that home line without it.
+
+================  =====  =====================================================
+Register          Width  Loaded
+================  =====  =====================================================
+``line``          42     the read's line, at the tag lookup of its slot
+``watching``      1      set when the entry's READ_HOME is sampled, cleared
+                         when its home line is sampled
+``poison``        8      cleared when the READ_HOME is sampled, then ORed with
+                         ``north_msg_poison`` of each EVICT or PROBE_ACK of the
+                         line sampled while ``watching`` is set
+================  =====  =====================================================
+
+The two entries add 102 flops and two 42-bit compares of
+``north_msg_addr``, and no clock gate.
 
 ``south_rsp_poison[w]`` is the response poison bit of column w, and
 ``north_msg_poison[w]`` the outbound poison bit, in place of the tie-offs.
@@ -824,7 +849,10 @@ read waiting for a delayed home line    The snapshot entry holds the bit for as 
                                         response carries the home word and the bit in each
                                         poisoned column. With ``north_home_included`` low
                                         the other columns are merged, and with it high
-                                        the home line is returned unchanged.
+                                        the home line is returned unchanged, with the
+                                        bits of the words that an EVICT or PROBE_ACK of
+                                        the line carried poisoned while the read
+                                        waited.
 eviction entry waiting for a credit     The entry holds the bit, and the EVICT carries it
                                         when it leaves in FIFO order. The allocation that
                                         evicted the line has already rewritten the word.
@@ -838,14 +866,17 @@ core reset                              Every poison bit is cleared with its wor
                                         lines in flight are discarded as before.
 ======================================  ==================================================
 
-An included home line keeps the bit because the bad word stays in the macro
-until an allocation rewrites it. The first EVICT or PROBE_ACK of the line
-after the READ_HOME, which is the message that makes the home line
-included, therefore carries the same word poisoned, and the agent leaves it
-out of its home copy (section 11.6). The block is then the only place that
-still knows the word in the returned line is bad. After a tag parity loss
-this is conservative, because the partial line was already lost and
-reported.
+An included home line is built by the agent from the EVICT or PROBE_ACK
+of the line that followed the READ_HOME, without the words that the
+message carried poisoned (section 11.6). The block is then the only place
+that still knows that the returned line lacks them, so the response
+carries the bit of every word sent poisoned while the read waited. A word
+forwarded clean into the snapshot from the slot ahead, or upset in the
+macro after the snapshot was taken, is one of them although the snapshot
+holds it clean. The response also keeps the bit of every snapshot word
+read with a double error, whether or not a message sent it. After a tag
+parity loss this is conservative, because the partial line was already
+lost and reported.
 
 11.5  End of poison
 ~~~~~~~~~~~~~~~~~~~
@@ -884,7 +915,9 @@ The home line has no poison input, and the pins do not change. The agent
 must therefore not merge a word that arrives with its poison bit set into
 its home copy, and must hold that word as poisoned on its own side. What a
 later home line carries in that word is the agent's choice, and the block
-merges it like any other home word and cannot mark it. The rule and this
+merges it like any other home word and cannot mark it, unless the home line
+is included and answers a READ_HOME that the poisoned message followed
+(section 11.4). The rule and this
 known limit of the ECO are stated in the Insolation-AMO Interface, sections
 5 and 8.1. The agent model of the testbench follows the rule. Its
 end-to-end comparison leaves out every line that held a double error, and
@@ -941,7 +974,10 @@ only the constant-output allowance of the two poison ports.
 
 In every run on the ECO sources, the reference model expects the poison bit
 of each word that it reads with a double error, the raw bits of that word
-on the north port and the home word on the south port. The run
+on the north port and the home word on the south port. Its agent keeps,
+for each read whose home line is pending, the poison bits of the EVICT and
+PROBE_ACK messages of the line that it takes, and expects them on the
+response when it answers with ``north_home_included`` high. The run
 ``test=poison`` (seed 12) adds the directed cases below. Each bad word is
 made by arming ``INJECT`` for a double error in its column before the update
 that allocates the line, so an add of n to an untouched word stores n with
@@ -979,6 +1015,23 @@ included after a probe    bad word 4 in D, read D, probe D while the      PROBE_
                           included high                                   sent, home word 4 not merged
 included, folded          bad word 5 in E, read E, agent folds the        response poison 0x20 with the home
                           snapshot without word 5, included high          line as sent
+sent poisoned after the   twelve lines: a clean word w in the snapshot,   message poison bit w, response poison
+READ_HOME                 forwarded from an add of 0x10F in the slot      bit w with the home line as sent,
+                          ahead or upset by one after the read, the line  home included high, ``ECC_UNCORR``
+                          sent home by a probe, by two set mates or by    1, for w over all columns
+                          an operator change, through entries 0 and 1
+sent right behind the     four lines as above with the word upset after   the same
+READ_HOME                 the read, credits spent first so that the
+                          READ_HOME and the PROBE_ACK or EVICT leave in
+                          consecutive cycles
+another line sent         read G, bad word 3 of G2 probed, then G probed  response poison 0 with the home line
+poisoned                  clean, included high                            as sent
+sent poisoned, included   read H, word 6 upset, probe H, agent answers    response poison 0, word 0 home plus
+low                       in order                                        7
+read that missed          read J misses, an add allocates J with word 1   response poison 0 with the home line
+                          injected, probe J, agent answers in order
+poisoned, then clean      read K, word 2 upset, probe K, an add           response poison 0x04 with the home
+                          allocates K again, probe K, included high       line as sent
 core reset                poisoned response and PROBE_ACK, then a core    no response to the waiting read,
                           reset while a poisoned read of F waits          both poison outputs low from the
                                                                           reset until the next message
@@ -992,13 +1045,18 @@ column is masked.
 11.10  Layout
 ~~~~~~~~~~~~~
 
-The added flops are scan flops (SDFH), each placed in free space beside the
-register that it extends, on the clock net of that register's gate, and
-stitched into the chain that already passes that register. With about 50
-small gates they were planned to add about 27 um2 to the 35,252 um2 core.
-The ECO added 409 cells and removed 84, 48.6 um2 of cell area in all
-(run E1, ``eco/changes.txt``). The outline, the pins and the macro
-placement are unchanged, and the tie-offs of the poison ports are removed.
+The added flops are scan flops (SDFH). Each poison bit is placed in free
+space beside the register that it extends, on the clock net of that
+register's gate, and stitched into the chain that already passes that
+register. The 102 flops of the race controller stand near their logic,
+hang in groups of up to 24 on five new clock buffers, each a twin of a
+leaf buffer of the control clock's tree and driven from the same net, and
+shift just ahead of a frozen flop of ``amo_race``. A leaf that feeds clock
+gates reaches a flop 50 to 90 ps early, which would break the port
+registers' skew, and the frozen leaf buffers have no drive to spare. The
+ECO added 875 cells and removed 78, 120.0 um2 of cell area in all (run E2,
+``eco/changes.txt``). The outline, the pins and the macro placement are
+unchanged, and the tie-offs of the poison ports are removed.
 
 --------------------------------------
 12  Message and pipeline models
