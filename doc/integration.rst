@@ -311,8 +311,9 @@ Chain  Clock     Flops   Output    Pins on the east edge, y
 SDFH has only an inverted output, so a chain of odd length delivers its
 pattern inverted, and the tester must follow the polarity of the database
 under test. The ECO stitches each of its 64 poison flops just ahead of a
-frozen flop of the register that it extends, which lengthens some chains
-and turns those that gain an odd number. The chains of the ECO database,
+frozen flop of the register that it extends, and its 102 flops of the race
+controller just ahead of a frozen flop of ``amo_race``, which lengthens
+some chains and turns those that gain an odd number. The chains of the ECO database,
 from its scan shift check (``build/checks_eco/scan_shift/scan_shift.log``),
 are given below.
 
@@ -325,7 +326,7 @@ Chain  Clock     Flops   Output
 3      core_clk  1,022   true
 4      core_clk  1,025   inverted
 5      core_clk  1,045   inverted
-6      core_clk  1,029   inverted
+6      core_clk  1,131   inverted
 7      core_clk  1,030   true
 8      apb_pclk  89      inverted
 =====  ========  ======  ========
@@ -335,7 +336,7 @@ The pins of each chain are those of the frozen database.
 The chains shift in the ``shift`` mode (``constraints/amo_shift.sdc``) with
 ``test_mode`` and ``scan_en`` high, both clocks at 10 ns and every port at
 30% of the period. The longest frozen chain takes 10.23 us and the longest
-ECO chain 10.45 us. ``test_mode`` bypasses both reset synchronisers, which
+ECO chain 11.31 us. ``test_mode`` bypasses both reset synchronisers, which
 lets the tester drive each reset directly, and ``scan_en`` selects every
 scan input and opens every clock gate. Capture (``test_mode`` high, ``scan_en`` low) has no SDC of its own.
 
@@ -417,11 +418,13 @@ Poison outputs                tied low              driven from the response and
                                                     poison registers
 Poison flops                  none                  64 SDFH on the clock gates of their words,
                                                     in the chains (section 7)
+Flops of the race controller  none                  102 SDFH on five twins of control clock
+                                                    leaf buffers, in chain 6 (section 7)
 Sign-off configuration        ``signoff/amo.toml``  ``signoff/amo_eco.toml``, without the
                                                     constant-output allowance of the poison
                                                     ports
-Changed instances and nets    none                  409 added, 84 removed, none resized or
-                                                    moved, 686 nets rerouted (``eco/changes.txt``)
+Changed instances and nets    none                  875 added, 78 removed, none resized or
+                                                    moved, 911 nets rerouted (``eco/changes.txt``)
 ============================  ====================  ============================================
 
 ``make eco-changes`` writes ``eco/changes.txt`` from the two DEFs. The
@@ -429,9 +432,10 @@ outline, the pins and their order, the macro placement, the power grid, the
 constraints and the limits are the same in both databases, and the chip
 takes either one in the same place with the same connections. With the ECO
 database the coherence agent must keep a poisoned word out of its home copy.
-The block cannot mark such a word when it returns in a later home line, so
-its poison must reach the slice by another path (Insolation-AMO Interface,
-sections 5 and 8.1).
+The block marks such a word again only on the response to a read whose
+READ_HOME the poisoned message followed, when the home line is included. In
+any other home line it cannot mark the word, so its poison must reach the
+slice by another path (Insolation-AMO Interface, sections 5 and 8.1).
 
 ------------------------
 11  1.0 GHz grade
@@ -448,22 +452,23 @@ sign-off's ``frozen`` check holds. Its views are written by
 ``amo_func.sdc`` and ``amo_shift.sdc``. Unless a figure names another run, it
 comes from run F4, the grade of release 1.2, which clocks only the macros
 that a slot loads. What differs for the chip is listed below, with release
-1.1's grade (run F2) for comparison.
+1.1's grade (run F2) for comparison. The ECO database's figures come from
+run C10.
 
 =============================  ==================  ==================  ==================
 Item                           ECO database        Grade, release 1.1  Grade, release 1.2
                                                    (F2)                (F4)
 =============================  ==================  ==================  ==================
 ``core_clk`` period            1.176 ns            1.0 ns              1.0 ns
-``core_clk`` mean arrival, SS  268.0 ps            262.0 ps            290.4 ps
-``core_clk`` mean arrival, FF  154.5 ps            152.6 ps            168.3 ps
-Skew over all sinks, SS / FF   21.1 / 14.2 ps      17.8 / 11.1 ps      22.9 / 17.5 ps
-Setup slack, func, SS          +31.8 ps            +52.6 ps            +46.3 ps
-Hold slack, FF                 +1.5 ps             +0.9 ps             +1.5 ps
-Power of the workload          51.5 mW, 43.1 in    68.2 mW, 57.9 in    60.4 mW, 50.2 in
+``core_clk`` mean arrival, SS  269.1 ps            262.0 ps            290.4 ps
+``core_clk`` mean arrival, FF  155.2 ps            152.6 ps            168.3 ps
+Skew over all sinks, SS / FF   40.1 / 24.0 ps      17.8 / 11.1 ps      22.9 / 17.5 ps
+Setup slack, func, SS          +40.2 ps            +52.6 ps            +46.3 ps
+Hold slack, FF                 +0.6 ps             +0.9 ps             +1.5 ps
+Power of the workload          51.7 mW, 43.1 in    68.2 mW, 57.9 in    60.4 mW, 50.2 in
                                macros              macros              macros
-Static drop, VDD / VSS         0.53% / 0.62%       0.66% / 0.71%       0.62% / 0.62%
-Scan chains 0 to 7             1,022 to 1,045      1,030 or 1,031      1,030 or 1,031
+Static drop, VDD / VSS         0.53% / 0.65%       0.66% / 0.71%       0.62% / 0.62%
+Scan chains 0 to 7             1,022 to 1,131      1,030 or 1,031      1,030 or 1,031
                                flops               flops               flops
 =============================  ==================  ==================  ==================
 

@@ -24,7 +24,11 @@ derivative at 1.176 ns, and runs C6 and R6 give the five databases.
 Runs N1 to N3 are of the half derivative at 1.176 ns, and runs C7 and R7
 give the six databases. Run C8 is release 1.5 rebuilt on another
 machine, run Q2 the repeated equivalence proofs, and run C9 release
-1.5.1; C8 and C9 left the recorded figures unchanged. Runs CI1 to CI6 are continuous-integration runs
+1.5.1; C8 and C9 left the recorded figures unchanged. Run P1 is the
+poisoned-word run on the RTL before and after the mended included
+response, run E2 the ECO taken again, and runs C10 and R8 release 1.5.2.
+In rows E2 and C10 the area is sign-off's standard-cell area plus the
+twenty macros. Runs CI1 to CI6 are continuous-integration runs
 from a fresh clone, before and after each derivative joined them, and give
 the time of the whole run as their stage.
 
@@ -552,3 +556,53 @@ the time of the whole run as their stage.
      - n/a
      - n/a
      - Metal proof that repeats
+   * - P1
+     - poisoned-word run, previous and mended RTL (FAIL, PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Poison of an included response
+   * - E2
+     - ECO again, five attempts, clocks and goals passed on the last
+     - +40.2
+     - 0
+     - +0.6
+     - 51.66
+     - 0
+     - 0
+     - 20,145
+     - Poison of an included response
+   * - C10
+     - clean checkout, six databases (PASS, PASS, PASS, PASS, PASS, PASS), 70 of 70 steps
+     - +41.3, +40.2, +46.2, +46.2, +30.0, +54.2
+     - 0
+     - +1.0, +0.6, +1.9, +1.9, +0.8, +3.0
+     - 51.46, 51.66, 61.11, 61.12, 52.15, 55.23
+     - 0
+     - 0
+     - 20,025, 20,145, 20,248, 20,248, 20,245, 13,295
+     - Poison of an included response
+   * - R8
+     - release runs of the frozen database, the ECO, the grade and the metal revision (PASS, PASS, PASS, PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Poison of an included response
+   * - CI8
+     - CI of commit 5c55f7b, 46 of 46 steps in four lanes, 11 min 54 s beside run C10
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Poison of an included response
