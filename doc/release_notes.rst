@@ -132,11 +132,8 @@ clock's register leaf buffers. The grade, the metal revision and both
 derivatives were laid out again from their RTL, with the spare cells held
 in place after the detail placement. No script or patch of the ECO or the
 metal revision fell out of use. Run C10 rebuilt all six from a clean
-checkout of commit ``5c55f7b`` and passed 70 of 70 steps, and run R8 held the frozen database, the ECO,
-the grade and the metal revision to the release bars with the lock
-compared. The release runs of the two
-derivatives were started after C10 ended and had not finished when this
-was written.
+checkout of commit ``5c55f7b`` and passed 70 of 70 steps, and run R8 held all six to the release bars with
+the lock compared.
 
 ---------------
 2  Known limits

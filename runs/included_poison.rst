@@ -226,9 +226,8 @@ because the twin buffers clock their flops last, at 295.2 ps.
 
 Run R8 is ``signoff run --release`` of each level on C10's build. The
 frozen database, the ECO, the grade and the metal revision gave SIGNOFF
-PASS, the first two while C10 ran. The release runs of the compact and
-half derivatives were started after C10 ended and had not finished when
-this was written.
+PASS, the first two while C10 ran, and the compact and half derivatives
+gave SIGNOFF PASS after it.
 
 7  Not checked
 ==============

@@ -587,7 +587,7 @@ the time of the whole run as their stage.
      - 20,025, 20,145, 20,248, 20,248, 20,245, 13,295
      - Poison of an included response
    * - R8
-     - release runs of the frozen database, the ECO, the grade and the metal revision (PASS, PASS, PASS, PASS)
+     - release runs, six databases (PASS, PASS, PASS, PASS, PASS, PASS)
      - n/a
      - n/a
      - n/a

@@ -32,9 +32,8 @@ over its column on M5 and M7.
 
 All six give **SIGNOFF PASS** with every own check from one clean-checkout
 `make signoff SIGNOFF_FLAGS=--record` (run C10, commit `5c55f7b`, 70 of 70
-steps). `signoff run --release` passed for the frozen database, the ECO,
-the grade and the metal revision (run R8); those of the two derivatives
-were started after C10 ended and had not finished when this was written.
+steps), and `signoff run --release` passed for all six on the same build
+(run R8).
 Release 1.5.2 poisons, on a response whose home line is included, every
 word that the block sent home poisoned in an EVICT or PROBE_ACK after the
 read's READ_HOME (Insolation-AMO Interface, section 8.1). The frozen
